@@ -9,7 +9,9 @@ for none, and the test or run that covers it.
 
 B1 and R1 together changed the floorplan. B1 replaced the two rows of upright
 pairs by one south band, with the fourth history group turned on its side. R1
-then ruled out any 90-degree macro, so every macro now stands upright. Two
+then ruled out any 90-degree macro, so every macro now stands upright. The
+measured cell area later shrank the box until seven pairs no longer fit along
+the south edge, and the macros now stand as six pairs south and three north. Two
 proposals of the reviewers were not taken, and the B1 and B2 rows give the
 reasons.
 
@@ -182,9 +184,12 @@ Budgets
        271-um box. The rows overlapped and left a 13-um corridor, which closes
        if the cells come out near 5,800 um².
      - serious
-     - One upright band of seven pairs along the south edge, and the fourth
-       history group apart from it, now upright (R1). Taking the outline back
-       to the customer was proposed and not taken, because the target stands.
+     - Upright pairs only (R1), six along the south edge and three at the
+       west end of the north edge, with a 7.5-um corridor between the rows.
+       The first fix, one band of seven pairs along the south edge, no longer
+       fit once the measured cell area shrank the 52% box to 266.5 um. Taking
+       the outline back to the customer was proposed and not taken, because
+       the target stands.
      - ``make check-floorplan``, runs/ record of the first placement (lanes
        fit, global route without overflow, height of the logic band)
    * - B2

@@ -1,16 +1,19 @@
 # OUTLINE
 # Derived in doc/floorplan.rst. The die is a 3:2 box less its north-east
 # corner, and utilization counts over the core L less the macros, so the box
-# is solved with the core inset included.
-set cell_area 8800.0          ;# um2, synthesis plus scan, tree and repair
+# is solved with the core inset included. The cell area is the one figure to
+# set again when the outline is frozen.
+set cell_area 7500.0          ;# um2, placed netlist plus tree and hold repair
 set utilization 0.52
 set aspect 1.5
 set notch_width_share 0.35
 set notch_height_share 0.40
 set margin 1.08               ;# die edge to core, four rows
-set channel_limits {4.5 6.0}  ;# pins-to-pins channel, um
-set south_pairs 7
-set north_pairs 2
+set channel 5.0               ;# pins-to-pins, um
+set channel_limits {4.5 6.0}
+set corridor_limit 3.0        ;# um between the north and south rows
+set south_pairs 6
+set north_pairs 3
 
 set flow_home [expr {[info exists ::env(FLOW_HOME)] ? $::env(FLOW_HOME) : "/opt/orfs/flow"}]
 set kit [expr {[info exists ::env(KIT)] ? $::env(KIT) : "$flow_home/platforms/asap7"}]
@@ -99,24 +102,36 @@ puts [format "outline: box %.3f x %.3f um, notch %.3f x %.3f um, inner corner (%
   $die_width $die_height [expr {$die_width - $notch_x}] [expr {$die_height - $notch_y}] $notch_x $notch_y]
 
 # MACRO ARRANGEMENT
-# Pairs face pins to pins across a channel and stand back to back. Seven
-# pairs fill the south edge, and the fourth history group stands upright as
-# two pairs at the west end of the north edge, so the logic between the
-# front end and the notch's inner corner is one block.
-set core_width [expr {$die_width - 2.0 * $margin}]
-set channel [expr {($core_width - 2.0 * $south_pairs * $macro_width) / $south_pairs}]
-if {$channel < [lindex $channel_limits 0]} {
-  error [format "south band: %d pairs leave %.2f um channels in a %.2f um core, below %.1f" \
-    $south_pairs $channel $core_width [lindex $channel_limits 0]]
+# Pairs face pins to pins across a channel and stand back to back, six along
+# the south edge from the west corner and three at the west end of the north
+# edge. The logic takes the rest of the west arm, the band under the notch and
+# the east end of the south band.
+if {$channel < [lindex $channel_limits 0] || $channel > [lindex $channel_limits 1]} {
+  error [format "channel %.2f um is outside %.1f to %.1f um" $channel {*}$channel_limits]
 }
-set channel [expr {min($channel, [lindex $channel_limits 1])}]
+set core_width [expr {$die_width - 2.0 * $margin}]
+set arm_width [expr {$notch_x - 2.0 * $margin}]
 set pair_pitch [expr {2.0 * $macro_width + $channel}]
+set south_band [expr {$south_pairs * $pair_pitch}]
+set north_band [expr {$north_pairs * $pair_pitch}]
+set corridor [expr {$die_height - 2.0 * $margin - 2.0 * $macro_height}]
+if {$south_band > $core_width} {
+  error [format "south band: %d pairs at %.2f um channels need %.2f um, the core is %.2f um wide" \
+    $south_pairs $channel $south_band $core_width]
+}
+if {$north_band > $arm_width} {
+  error [format "north band: %d pairs need %.2f um, the west arm is %.2f um wide" $north_pairs $north_band $arm_width]
+}
+if {$corridor < $corridor_limit} {
+  error [format "the north and south rows leave %.2f um between them, below %.1f" $corridor $corridor_limit]
+}
 set south_y $margin
 set north_y [expr {$die_height - $margin - $macro_height}]
+set logic_west [expr {$margin + $north_band}]
 
 # Pair slots, west to east. Control pins (address, enables, clock) sit at
-# the macro's top in R0, so south macros use R0 and MY and north ones MX
-# and R180 to face those pins to the logic band.
+# the macro's top in R0, so south macros use MY and R0 and north ones R180
+# and MX to face those pins to the corridor between the rows.
 set pair_slots [dict create]
 for {set pair 0} {$pair < $south_pairs} {incr pair} {
   dict set pair_slots "south $pair" [list [expr {$margin + $pair * $pair_pitch}] $south_y MY R0]
@@ -125,13 +140,16 @@ for {set pair 0} {$pair < $north_pairs} {incr pair} {
   dict set pair_slots "north $pair" [list [expr {$margin + $pair * $pair_pitch}] $north_y R180 MX]
 }
 
+# The coefficient pair trades 512 bits with the logic (write data from the
+# staging buffer, read data to the row registers and the buffer), four times a
+# history group's 128, so it takes the north slot beside the logic block.
 set history_pairs {
   0 {{north 0} {north 1}}
   1 {{south 0} {south 1}}
-  2 {{south 3} {south 4}}
-  3 {{south 5} {south 6}}
+  2 {{south 2} {south 3}}
+  3 {{south 4} {south 5}}
 }
-set coef_pair {south 2}
+set coef_pair {north 2}
 
 proc place_in_slot {inst slot side} {
   lassign [dict get $::pair_slots $slot] x y left_orient right_orient
@@ -168,8 +186,8 @@ dict for {key inst} $macro_keys {
   place_in_slot $inst $slot $side
 }
 
-puts [format "macros: channel %.3f um, pair pitch %.3f um, south band %.3f of %.3f um" \
-  $channel $pair_pitch [expr {$south_pairs * $pair_pitch}] $core_width]
+puts [format "macros: channel %.3f um, pair pitch %.3f um, south band %.3f of %.3f um, north band %.3f of %.3f um, corridor %.3f um" \
+  $channel $pair_pitch $south_band $core_width $north_band $arm_width $corridor]
 
 # ROWS AND TAPS
 # Rows stop half a micron short of the pin edge for access to the M4 pins.

@@ -71,7 +71,7 @@ place_edge_pins [beat_fields rs1] east 0 [expr {$middle + $stream_pitch / 2}] $s
 
 # South edge, centred under the logic block, on M5 and M7 over the macros.
 set south_pitch 0.48
-set logic_center [expr {($margin + $north_pairs * $pair_pitch + $notch_x) / 2.0}]
+set logic_center [expr {($logic_west + $notch_x) / 2.0}]
 set south_start [expr {$logic_center - $south_pitch * ([llength $south_edge] - 1) / 2.0}]
 place_edge_pins $south_edge north 0 $south_start $south_pitch {M5 M7}
 
