@@ -876,7 +876,9 @@ flat, so this is the block's own share, and the chip's grid down to the block's
 pins adds its drop to it. Rails are on M1 and M2, straps on M5 and M6, and a
 mesh on M8 and M9 carries the supply pins. M7 carries vias only where the stack
 needs them, and the macros' M4 rails join M5. The IR run feeds the M9 straps at
-points spaced as the chip grid's. Macro power rests on the typical-only view,
+points spaced as the chip grid's, which we take as 54 um on each rail (every
+fifth strap of a net, 54 um apart along it), with the two rails offset by
+27 um. The points are listed under ``[power]`` in the sign-off configuration. Macro power rests on the typical-only view,
 so the drop is an estimate until sign-off.
 
 Floorplan
@@ -898,6 +900,14 @@ pass and frozen at RTL freeze. If the measured cell area shrinks the box until
 the arrangement no longer fits, the plan will say so with the numbers, and the
 arrangement is redesigned before anything else is traded.
 
+That has happened. The first full pass placed 6,998 um² of cells, and we plan
+with 7,500 um² to leave room for the clock tree and hold repair. At 52% the
+box is then 266.5 x 177.7 um. The first arrangement stood seven upright pairs
+along the south edge, which need 267.7 um of width even with 4.5-um channels,
+so it no longer fits. The macros now stand as six pairs along the south edge
+and three at the west end of the north edge, with 5-um channels and a corridor
+of 7.5 um between the two rows.
+
 - Macros stand upright only, in R0, R180, MX or MY. In a FinFET process the
   fins and gates run in one direction across the die, so a macro turned by 90
   degrees could not be made, although its abstract would place and route.
@@ -906,7 +916,8 @@ arrangement is redesigned before anything else is traded.
   6 um, which holds the group's registers and the hold buffers.
 - The read streams sit on the west edge, ordered as the beat fields. The LLR
   port sits on the notch's two inner edges, with the lanes running away from
-  the inner corner, where the output queue is placed. APB, clocks, resets and
+  the inner corner. The output queue is placed at the east end of the south
+  band, below the notch. APB, clocks, resets and
   scan sit on the south edge, on vertical layers so that they can cross the
   macros.
 
