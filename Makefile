@@ -9,7 +9,7 @@ export FLOW_HOME KIT
 
 .PHONY: all test bench signoff early clean
 
-all: place
+all: gds views
 
 # CHECKS FOR EVERY LANDING
 test:
@@ -18,7 +18,8 @@ test:
 bench:
 	signoff run signoff/icc.toml --only lock,design,bench --out build/signoff/bench -j $(SIGNOFF_CORES)
 
-signoff:
+# The project's own checks run first, because sign-off takes hours and exits 1 on a failing check.
+signoff: views check-final four-state
 	signoff run signoff/icc.toml -j $(SIGNOFF_CORES)
 
 include flow/flow.mk

@@ -6,7 +6,7 @@ ECO_PARASITICS ?= build/signoff/icc/parasitics
 FINAL_INPUT = $(firstword $(wildcard $(BUILD)/7_1_eco.odb) $(BUILD)/7_route.odb)
 MODE_SDC := constraints/icc_func.sdc constraints/icc_shift.sdc
 
-.PHONY: cts groute route eco final gds views lef liberty spef netlist sdc layout-picture check-clocks
+.PHONY: cts groute route eco final gds views lef liberty spef netlist sdc layout-picture check-clocks check-final
 
 # STAGES
 cts: place
@@ -42,6 +42,12 @@ layout-picture: gds
 # Fails on a port register whose clock arrives outside sign-off's window around the mean.
 check-clocks: cts
 	ICC_CLOCK_ODB=$(BUILD)/5_cts.odb $(OPENROAD) flow/report_clocks.tcl
+
+# The floorplan targets, the clock window on extracted parasitics and the scan flush, on the final layout.
+check-final: final
+	$(OPENROAD) -db $(BUILD)/8_final.odb flow/check_floorplan.tcl
+	ICC_CLOCK_ODB=$(BUILD)/8_final.odb ICC_CLOCK_SPEF=$(BUILD)/8_final.spef $(OPENROAD) flow/report_clocks.tcl
+	$(MAKE) scan-flush SCAN_NETLIST=$(BUILD)/final.v
 
 # HAND-OFF VIEWS
 # Each Liberty view is written in a session that holds only its own corner, because with several loaded

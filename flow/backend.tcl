@@ -54,3 +54,23 @@ foreach vt {L SL R} {
 # its parent costs another 4 to 6 ps. A margin of that size adds buffers only on paths that are already
 # short.
 set hold_margin 15
+
+# Register, latch and macro clock pins that no clock reaches. A tree that leaves a sink off its nets
+# (CTS-0179) shows here; the stage stops rather than write a database with an unclocked register.
+proc unclocked_sinks {} {
+  set missing {}
+  foreach pin [all_registers -clock_pins] {
+    if {![llength [get_property $pin clocks]]} {
+      lappend missing [get_full_name $pin]
+    }
+  }
+  return $missing
+}
+
+proc require_clocked {stage} {
+  set missing [unclocked_sinks]
+  if {[llength $missing]} {
+    error "$stage: [llength $missing] clock pins have no clock: [lrange $missing 0 19]"
+  }
+  puts "$stage: every register, latch and macro clock pin has a clock"
+}

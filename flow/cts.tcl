@@ -9,8 +9,8 @@ source $kit/setRC.tcl
 set_dont_use $dont_use
 
 # CLOCK WIRES
-# The kit's clock resistance is an average that assumes thin layers. The tree is routed on M4 and
-# above with its trunks on M5, so it is estimated with M5's resistance and capacitance.
+# The kit estimates clock wires at 51 ohm/um, more than even M2 has. The tree is routed on M4 and
+# above with its trunks on M5 (19 ohm/um), so it is estimated with M5's resistance and capacitance.
 set_wire_rc -clock -layer M5
 estimate_parasitics -placement
 
@@ -76,6 +76,7 @@ foreach gate $macro_gates {
 
 detailed_placement
 estimate_parasitics -placement
+require_clocked "after the tree"
 
 # PORT BUDGETS
 # The port delays count from the mean arrival at the registers, which exists only now.
@@ -108,4 +109,5 @@ path_reports 5_cts
 cell_summary $reports/5_cts_summary.txt
 report_cell_usage -file $reports/5_cts_cells.txt
 
+require_clocked "before writing 5_cts"
 write_db $build/5_cts.odb

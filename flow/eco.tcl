@@ -17,6 +17,9 @@ foreach {corner name} {ss SS ff FF} {
   if {![file exists $parasitics/$name.spef]} {
     error "sign-off parasitics $parasitics/$name.spef do not exist"
   }
+  if {[file mtime $parasitics/$name.spef] < [file mtime $build/8_final.odb]} {
+    error "sign-off parasitics $parasitics/$name.spef are older than $build/8_final.odb, so sign-off must run first"
+  }
   read_spef -corner $corner $parasitics/$name.spef
 }
 file delete $reports/7_1_eco_slack.txt
@@ -32,7 +35,10 @@ foreach inst [$block getInsts] {
 # REPAIR
 global_route -start_incremental
 repair_design
-repair_timing -setup -repair_tns 100 -verbose
+
+# The nets that the round routes again come back with new parasitics, so setup keeps the same margin
+# as hold.
+repair_timing -setup -setup_margin $hold_margin -repair_tns 100 -verbose
 repair_timing -hold -hold_margin $hold_margin -verbose
 
 # Unchanged cells are locked while the new and resized ones are legalized, so that only those move.
@@ -85,8 +91,7 @@ detailed_route -output_drc $reports/7_1_eco_drc.rpt -verbose 1
 check_antennas -report_file $reports/7_1_eco_antennas.txt
 
 # REPORTS
-estimate_parasitics -global_routing
-slack_summary $reports/7_1_eco_slack.txt "after the round"
+# Timing after the round is read from the final stage's extraction.
 cell_summary $reports/7_1_eco_summary.txt
 set handle [open $reports/7_1_eco_summary.txt a]
 puts $handle "nets routed again [dict size $touched]"

@@ -29,6 +29,7 @@ check_placement -verbose
 
 # DATABASE, DEF AND NETLIST
 # Extraction drops the router's patches, so everything is written before it.
+require_clocked "before writing 8_final"
 write_db $build/8_final.odb
 write_def $build/8_final.def
 set physical {}

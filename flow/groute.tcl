@@ -60,8 +60,10 @@ global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $congestion -allow_congestion
 
+# On this block the extracted route read up to 42 ps slower at SS than these estimates, on the long
+# paths from the history groups to the lanes, so setup is repaired with that much in hand.
 estimate_parasitics -global_routing
-repair_timing -setup -repair_tns 100 -verbose
+repair_timing -setup -setup_margin 40 -repair_tns 100 -verbose
 repair_timing -hold -hold_margin $hold_margin -verbose
 repair_design -slew_margin 10 -cap_margin 10
 global_route -start_incremental

@@ -6,7 +6,7 @@ import klayout.db as db
 import klayout.lay as lay
 
 WIDTH = 900
-SIGNAL_LAYERS = (20, 30, 40, 50, 60, 70)
+COLORS = {20: 0x4060FF, 30: 0x30C030, 40: 0xE04040, 50: 0xE0A020, 60: 0x20C0C0, 70: 0xC040C0}
 MACRO_LAYER = db.LayerInfo(1000, 0, "macros")
 
 
@@ -19,11 +19,10 @@ def macro_size(lef_path):
 def main(top, gds_path, picture_path):
     kit = os.environ["KIT"]
     view = lay.LayoutView()
-    view.set_config("background-color", "#ffffff")
+    view.set_config("background-color", "#000000")
     view.set_config("grid-visible", "false")
     view.set_config("text-visible", "false")
     view.set_config("ghost-cells-visible", "false")
-    view.set_config("no-stipple", "true")
     index = view.load_layout(gds_path, False)
     layout = view.cellview(index).layout()
     cell = layout.cell(top)
@@ -39,9 +38,15 @@ def main(top, gds_path, picture_path):
     view.load_layer_props(f"{kit}/KLayout/asap7.lyp")
     view.add_missing_layers()
     for layer in view.each_layer():
-        if layer.source_layer == MACRO_LAYER.layer:
-            layer.fill_color = layer.frame_color = 0x707070
-        layer.visible = layer.source_layer in SIGNAL_LAYERS or layer.source_layer == MACRO_LAYER.layer
+        number, datatype = layer.source_layer, layer.source_datatype
+        if number == MACRO_LAYER.layer:
+            layer.fill_color = layer.frame_color = 0xB0B0B0
+            layer.dither_pattern = 1
+            layer.visible = True
+        else:
+            layer.visible = number in COLORS and datatype == 0
+            if layer.visible:
+                layer.fill_color = layer.frame_color = COLORS[number]
     view.max_hier()
     view.zoom_fit()
 
