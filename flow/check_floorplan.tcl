@@ -242,6 +242,23 @@ if {$open_density > $open_density_ceiling} {
   fail [format "open-area density %.1f%% is above %.1f%%" $open_density $open_density_ceiling]
 }
 
+# THRESHOLD VOLTAGE
+# Counted as the flow's own reports count it: CORE cells only, so taps and macros stay out.
+set slvt_ceiling 28.0
+set core_cells 0
+set slvt_cells 0
+foreach inst $cells {
+  set master [$inst getMaster]
+  if {[$master getType] ne "CORE"} continue
+  incr core_cells
+  if {[string match *_ASAP7_75t_SL [$master getName]]} { incr slvt_cells }
+}
+set slvt_share [expr {$core_cells ? 100.0 * $slvt_cells / $core_cells : 0.0}]
+puts [format "SLVT: %d of %d cells, %.1f%% (ceiling %.1f%%)" $slvt_cells $core_cells $slvt_share $slvt_ceiling]
+if {$slvt_share > $slvt_ceiling} {
+  fail [format "SLVT share %.1f%% is above %.1f%%" $slvt_share $slvt_ceiling]
+}
+
 # LOGIC BAND
 # The narrowest vertical gap between macros stacked in one column, and the
 # band between the south macros and the notch's inner corner.

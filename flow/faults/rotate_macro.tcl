@@ -1,5 +1,3 @@
-# Run as: ICC_FAULT_OUTPUT=COPY.odb openroad -exit -no_init -db DATABASE flow/faults/rotate_macro.tcl
-
 set block [ord::get_db_block]
 set output $::env(ICC_FAULT_OUTPUT)
 
