@@ -42,3 +42,11 @@ with taps, ties and buffers, without fill.
      - none (no congested cells)
      - not run
      - not recorded
+   * - `r04 <r04_first_full_pass.rst>`_ first full pass and sign-off
+     - detailed route, GDS, full sign-off (FAIL)
+     - -29.8 (sign-off), -50.7 (flow)
+     - -913.1 (flow)
+     - -9.1 func, -167.4 shift
+     - none (no congested cells)
+     - 1 router marker; DRC deck clean
+     - 7,642
