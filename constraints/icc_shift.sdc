@@ -49,3 +49,12 @@ set_input_delay {*}$outside -max $half_period $apb_inputs
 set_input_delay {*}$outside -min 0 $apb_inputs
 set_output_delay {*}$outside -max $half_period $apb_outputs
 set_output_delay {*}$outside -min 0 $apb_outputs
+
+# CROSSINGS
+# The functional paths between the two domains end on D pins, which scan_en deselects in every flop while
+# shifting, so their hold is not checked here. Setup stays bounded by the shift period. The chain's own step
+# between the domains goes through the lockup latch and ends on SI, which keeps both checks.
+set clk_data_pins [get_pins -of_objects [all_registers -clock clk -edge_triggered] -filter "lib_pin_name == D"]
+set pclk_data_pins [get_pins -of_objects [all_registers -clock pclk -edge_triggered] -filter "lib_pin_name == D"]
+set_false_path -hold -from [get_clocks pclk] -to $clk_data_pins
+set_false_path -hold -from [get_clocks clk] -to $pclk_data_pins

@@ -2,11 +2,9 @@
 PYTHON_EXE ?= python3
 VIEWS := $(BUILD)/views
 LAYOUT_PICTURE ?= doc/layout.png
-ECO_PARASITICS ?= build/signoff/icc/parasitics
-FINAL_INPUT = $(firstword $(wildcard $(BUILD)/7_1_eco.odb) $(BUILD)/7_route.odb)
 MODE_SDC := constraints/icc_func.sdc constraints/icc_shift.sdc
 
-.PHONY: cts groute route eco final gds views lef liberty spef netlist sdc layout-picture check-clocks check-final
+.PHONY: cts groute route route-spef eco edge final gds views lef liberty spef netlist sdc layout-picture check-clocks check-final
 
 # STAGES
 cts: place
@@ -21,14 +19,22 @@ route: groute
 	$(call stage,$(BUILD)/7_route.odb,$(BUILD)/6_groute.odb flow/route.tcl flow/backend.tcl,\
 	  $(OPENROAD) flow/route.tcl)
 
-# Run by hand when the first sign-off run leaves violations; final then takes its database.
-eco: final
-	$(call stage,$(BUILD)/7_1_eco.odb,$(BUILD)/8_final.odb $(wildcard $(ECO_PARASITICS)/*.spef) flow/eco.tcl flow/backend.tcl flow/load.tcl $(ICC_SDC),\
-	  ICC_ECO_PARASITICS=$(ECO_PARASITICS) $(OPENROAD) flow/eco.tcl)
+route-spef: route
+	$(call stage,$(BUILD)/7_route.spef,$(BUILD)/7_route.odb flow/extract.tcl flow/load.tcl,\
+	  $(OPENROAD) flow/extract.tcl)
 
-final: route
-	$(call stage,$(BUILD)/8_final.odb,$(FINAL_INPUT) flow/final.tcl flow/report_clocks.tcl flow/backend.tcl flow/load.tcl $(ICC_SDC),\
-	  ICC_FINAL_INPUT=$(FINAL_INPUT) $(OPENROAD) flow/final.tcl)
+# Repair on the extracted route: hold buffers that block setup come out, then setup, hold and slew repair.
+eco: route-spef
+	$(call stage,$(BUILD)/7_1_eco.odb,$(BUILD)/7_route.odb $(BUILD)/7_route.spef $(BUILD)/reports/7_route_drc.rpt flow/eco.tcl flow/backend.tcl flow/load.tcl $(ICC_SDC),\
+	  $(OPENROAD) flow/eco.tcl)
+
+edge: eco
+	$(call stage,$(BUILD)/7_2_edge.odb,$(BUILD)/7_1_eco.odb $(BUILD)/reports/7_1_eco_drc.rpt flow/edge.tcl flow/backend.tcl flow/load.tcl,\
+	  $(OPENROAD) flow/edge.tcl)
+
+final: edge
+	$(call stage,$(BUILD)/8_final.odb,$(BUILD)/7_2_edge.odb flow/final.tcl flow/report_clocks.tcl flow/backend.tcl flow/load.tcl $(ICC_SDC),\
+	  ICC_FINAL_INPUT=$(BUILD)/7_2_edge.odb $(OPENROAD) flow/final.tcl)
 
 gds: final
 	$(call stage,$(BUILD)/8_final.gds,$(BUILD)/8_final.def flow/gds.py,\

@@ -1,7 +1,7 @@
 source [file join [file dirname [info script]] load.tcl]
 
 read_corners
-read_db $build/8_final.odb
+read_db $build/7_route.odb
 source [file join [file dirname [info script]] backend.tcl]
 set ::clock_tree_built 1
 read_constraints $::env(ICC_SDC)
@@ -9,28 +9,60 @@ source $kit/setRC.tcl
 set_dont_use $dont_use
 set block [ord::get_db_block]
 
-# SIGN-OFF PARASITICS
-# Repair starts from the parasitics that sign-off extracted from this database. A missing corner stops
-# the round, because estimates would repair a different design.
-set parasitics $::env(ICC_ECO_PARASITICS)
-foreach {corner name} {ss SS ff FF} {
-  if {![file exists $parasitics/$name.spef]} {
-    error "sign-off parasitics $parasitics/$name.spef do not exist"
-  }
-  if {[file mtime $parasitics/$name.spef] < [file mtime $build/8_final.odb]} {
-    error "sign-off parasitics $parasitics/$name.spef are older than $build/8_final.odb, so sign-off must run first"
-  }
-  read_spef -corner $corner $parasitics/$name.spef
+# PARASITICS
+# Extracted from the routed database with the kit's rules, as sign-off extracts it, so the round starts from the
+# slack that sign-off would report.
+foreach corner {ss ff} {
+  read_spef -corner $corner $build/7_route.spef
 }
 file delete $reports/7_1_eco_slack.txt
-slack_summary $reports/7_1_eco_slack.txt "sign-off parasitics"
+slack_summary $reports/7_1_eco_slack.txt "extracted route"
 
-# CELLS BEFORE THE ROUND
+# CELLS AND CONNECTIONS BEFORE THE ROUND
 remove_fillers
+proc net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  foreach bterm [$net getBTerms] {
+    lappend pins [$bterm getName]
+  }
+  return [lsort $pins]
+}
+set connections {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {POWER GROUND}} {
+    dict set connections [$net getName] [net_pins $net]
+  }
+}
 set before {}
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
 }
+
+# HOLD BUFFERS ON FAILING SETUP PATHS
+# The tree stage buffers input stems for hold before the routed arrivals are known, and such a buffer also
+# delays the long branch behind the stem. One on a failing setup path goes where every path through it still
+# meets hold at FF without it. Hold repair below then buffers only the branches that need it, since it
+# leaves a load with failing setup alone.
+set removed {}
+foreach cell [get_cells hold*] {
+  set inst [get_full_name $cell]
+  if {![regexp {^hold[0-9]+$} $inst]} continue
+  set output [get_pins $inst/Y]
+  set setup_slack [get_property $output slack_max]
+  if {$setup_slack >= 0} continue
+  set input [get_pins $inst/A]
+  set delay [expr {[get_property $output arrival_min_fall] - [get_property $input arrival_min_fall]}]
+  set hold_slack [get_property $output slack_min]
+  if {$hold_slack - 2 * $delay > 0} {
+    remove_buffers [list $inst]
+    lappend removed $inst
+  }
+}
+puts "eco: removed [llength $removed] hold buffers from failing setup paths: $removed"
+slack_summary $reports/7_1_eco_slack.txt "hold buffers removed"
 
 # REPAIR
 global_route -start_incremental
@@ -71,6 +103,71 @@ foreach inst [$block getInsts] {
     }
   }
 }
+
+# So does every net whose pins changed: removed buffers merge nets, and repair swaps pins.
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {[$net getSigType] in {POWER GROUND} || [dict exists $touched $name]} continue
+  if {![dict exists $connections $name] || [dict get $connections $name] ne [net_pins $net]} {
+    dict set touched $name $net
+  }
+}
+
+# A new cell can take the access points of a neighbour's pins, and the router then stops on that pin
+# (DRT-1231) unless its net is routed again too. So the nets of every cell within a row and 3 um of a
+# changed cell go as well.
+set unit [$block getDbUnitsPerMicron]
+set reach [expr {3 * $unit}]
+set bucket_size [expr {5 * $unit}]
+set buckets {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} continue
+  lassign [$inst getLocation] x y
+  dict lappend buckets [list [expr {$x / $bucket_size}] [expr {$y / $bucket_size}]] $inst
+}
+set changed {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before $name]
+      || [dict get $before $name] ne [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]} {
+    lappend changed $inst
+  }
+}
+set neighbours 0
+foreach inst $changed {
+  set box [$inst getBBox]
+  set x1 [expr {[$box xMin] - $reach}]
+  set x2 [expr {[$box xMax] + $reach}]
+  set y1 [expr {[$box yMin] - [$box getDY]}]
+  set y2 [expr {[$box yMax] + [$box getDY]}]
+  for {set bx [expr {$x1 / $bucket_size - 1}]} {$bx <= $x2 / $bucket_size} {incr bx} {
+    for {set by [expr {$y1 / $bucket_size - 1}]} {$by <= $y2 / $bucket_size} {incr by} {
+      if {![dict exists $buckets [list $bx $by]]} continue
+      foreach other [dict get $buckets [list $bx $by]] {
+        set other_box [$other getBBox]
+        if {[$other_box xMax] < $x1 || [$other_box xMin] > $x2 || [$other_box yMax] < $y1 || [$other_box yMin] > $y2} continue
+        foreach iterm [$other getITerms] {
+          set net [$iterm getNet]
+          if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && ![dict exists $touched [$net getName]]} {
+            dict set touched [$net getName] $net
+            incr neighbours
+          }
+        }
+      }
+    }
+  }
+}
+puts "eco: [llength $changed] cells changed, $neighbours more nets from their neighbours"
+
+# Nets that the first route left with a marker are routed again too.
+set handle [open $reports/7_route_drc.rpt]
+foreach {match name} [regexp -all -inline {net:(\S+)} [read $handle]] {
+  set net [$block findNet $name]
+  if {$net ne "NULL"} {
+    dict set touched $name $net
+  }
+}
+close $handle
 dict for {name net} $touched {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
@@ -87,7 +184,57 @@ global_connect
 check_placement -verbose
 set_thread_count $::env(ICC_THREADS)
 set_routing_layers -signal M2-M7 -clock M4-M7
-detailed_route -output_drc $reports/7_1_eco_drc.rpt -verbose 1
+
+# A pin left without an access point, or a net left open, stops the router. Such a net loses its wires and
+# the round runs again, at most three times.
+set log $build/logs/7_1_eco.log
+for {set attempt 1} {1} {incr attempt} {
+  if {![catch {detailed_route -output_drc $reports/7_1_eco_drc.rpt -verbose 1} message]} break
+  flush stdout
+  set pins {}
+  set open_nets {}
+  if {[file exists $log]} {
+    set handle [open $log]
+    set text [read $handle]
+    close $handle
+    foreach {match pin} [regexp -all -inline {Pin (\S+) does not have access point} $text] {
+      lappend pins $pin
+    }
+    foreach {match name} [regexp -all -inline -line {^Error: (\S+) \d+ pins? not visited} $text] {
+      lappend open_nets $name
+    }
+  }
+  if {$attempt > 3 || ![llength $pins] && ![llength $open_nets]} {
+    error "detailed route failed: $message"
+  }
+  foreach pin [lsort -unique $pins] {
+    set split [string last / $pin]
+    set inst [$block findInst [string range $pin 0 [expr {$split - 1}]]]
+    if {$inst eq "NULL"} {
+      set inst [$block findInst [string map {\\ {}} [string range $pin 0 [expr {$split - 1}]]]]
+    }
+    if {$inst eq "NULL"} {
+      error "detailed route failed on $pin, which is not in the database"
+    }
+    set net [[$inst findITerm [string range $pin [expr {$split + 1}] end]] getNet]
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+    puts "eco: $pin had no access point, [$net getName] is routed again"
+  }
+  foreach name [lsort -unique $open_nets] {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      error "detailed route left $name open, which is not in the database"
+    }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+    puts "eco: $name was left open, it is routed again"
+  }
+}
 check_antennas -report_file $reports/7_1_eco_antennas.txt
 
 # REPORTS
