@@ -1,7 +1,7 @@
 # ICC block: RTL to GDS with the project's own Yosys and OpenROAD scripts.
 
 BUILD ?= build/icc
-THREADS ?= 4
+THREADS ?= 8
 SIGNOFF_CORES ?= 8
 FLOW_HOME ?= /opt/orfs/flow
 KIT ?= $(FLOW_HOME)/platforms/asap7

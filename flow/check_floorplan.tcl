@@ -463,7 +463,7 @@ if {$high_wires} {
 # breadth first, so functional loads on a flop output are not followed.
 proc next_stage {net} {
   set front [list $net]
-  for {set depth 0} {$depth < 8 && [llength $front]} {incr depth} {
+  for {set depth 0} {$depth < 32 && [llength $front]} {incr depth} {
     set passes {}
     foreach net $front {
       foreach bterm [$net getBTerms] {
@@ -532,13 +532,14 @@ foreach bterm [$block getBTerms] {
   }
   if {$ending eq ""} {
     set stitched 0
+    fail "chain $name stops after $flops flops and reaches no scan output"
     break
   }
   lappend chains [list $name $flops $ending]
 }
-if {!$stitched || [llength $chains] == 0} {
-  puts "chains: not stitched"
-} else {
+if {[llength $chains] == 0} {
+  fail "no scan chain found"
+} elseif {$stitched} {
   set lengths {}
   foreach chain $chains {
     lappend lengths [lindex $chain 1]
