@@ -124,8 +124,11 @@ Limits, errors and mode changes
        fails only a port held at one value in every mode.
      - serious
      - The flow's constraints leave ``scan_en`` free. Sign-off holds it by
-       case analysis in each mode.
-     - full sign-off run (shift mode at FF, hold)
+       case analysis in each mode. The first full run (r04) also showed the
+       functional crossings into D pins failing hold in shift, where the two
+       tester clocks are timed together; the shift SDC takes hold off those
+       D pins, which ``scan_en`` deselects, with its reason.
+     - full sign-off runs r04 and r05 (shift mode hold +6.0 ps at FF in r05)
    * - L5
      - The planned ``rst_n`` minimum of 40 cycles fell short of the plan's own
        bound of about 53 (three ``pclk`` cycles and a two-flop synchronizer).

@@ -908,6 +908,29 @@ so it no longer fits. The macros now stand as six pairs along the south edge
 and three at the west end of the north edge, with 5-um channels and a corridor
 of 7.5 um between the two rows.
 
+Outline at RTL freeze
+~~~~~~~~~~~~~~~~~~~~~
+
+The routed A0 layout after its ECO (run r05) has 7,659.4 um² of standard
+cells, taps, ties, tree and repair buffers in, fill and decap out. At 52% over
+the L less the macros that gives:
+
+=============================  =======================================
+Item                           Value
+=============================  =======================================
+box (die)                      267.732 x 178.470 um, 47,782 um²
+notch                          93.690 x 71.280 um
+layout's outline               266.490 x 177.660 um, 47,345 um²
+difference                     +0.47% in width and height, +0.92% area
+utilization in the layout      52.9%
+=============================  =======================================
+
+The computed box is within 2% of the layout's, so the floorplan is not rebuilt
+and the layout's outline of 266.49 x 177.66 um, with its notch of
+93.258 x 71.010 um, is the one frozen. The arrangement of six pairs south and
+three north fits it with the 5-um channels and the 7.5-um corridor. B0, with
+about 8% more logic, would then run at about 57%.
+
 - Macros stand upright only, in R0, R180, MX or MY. In a FinFET process the
   fins and gates run in one direction across the die, so a macro turned by 90
   degrees could not be made, although its abstract would place and route.

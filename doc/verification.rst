@@ -121,4 +121,40 @@ Other checks
   the bridge makes no access while a reset is low. They run in every bench
   run.
 - Gate-level simulation, equivalence, crossings and timing with parasitics
-  belong to the full sign-off run, which has not been run on A0 yet.
+  belong to the full sign-off run. Their results are in the run records from
+  r04 on.
+- ICC is one flat level, so sign-off's timing is already flat timing of the
+  whole block, and no separate flat-timing script is needed.
+
+Own checks
+----------
+
+The project's own checks cover what sign-off does not measure. Each was seen
+to fail on a planted input, and each plant is a ``[[fault]]`` entry of the
+sign-off configuration, so that the faults check repeats it on every full run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Command
+     - Planted fault
+   * - four-state simulation in Icarus, no control output unknown after reset
+     - ``make four-state``
+     - ``llr_valid`` left out of its port reset
+   * - scan flush through all eight chains
+     - ``make scan-flush``, and on the final netlist in ``make check-final``
+     - one flop skipped in chain 0
+   * - utilization over the L less the macros, open-area density, pin sides
+       and order, chain balance, SLVT share, macro orientation
+     - ``make check-floorplan``, and on the final layout in ``make check-final``
+     - a macro turned by 90 degrees, a flop moved between chains, a stream
+       pin on the south edge, 30% of the cells swapped to SLVT
+   * - clock skew and insertion delay, port registers within the window
+     - ``make check-clocks``, and on extracted parasitics in ``make check-final``
+     - a port register clocked through eight extra buffers
+   * - unclocked register, latch or macro clock pin
+     - inside the clock-tree and final stages
+     - run once by hand on the tree's database with one flop's clock pin
+       disconnected, which stopped with "1 clock pins have no clock"; not a
+       ``[[fault]]`` entry

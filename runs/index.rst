@@ -50,3 +50,11 @@ with taps, ties and buffers, without fill.
      - none (no congested cells)
      - 1 router marker; DRC deck clean
      - 7,642
+   * - `r05 <r05_eco_and_signoff.rst>`_ ECO, notch edge and sign-off
+     - final, GDS, full sign-off (PASS)
+     - +13.9 (sign-off), -7.8 (flow)
+     - 0 (sign-off)
+     - +5.9 (func and shift FF)
+     - none (no congested cells)
+     - 0 router markers; DRC deck clean
+     - 7,659

@@ -9,47 +9,50 @@ committed beat in sixteen 256x128 macros, and two more hold the coefficient
 rows. The block is flat in ASAP7 at 1.06 GHz, with APB on its own 100 MHz
 clock. This is variant A0; B0 adds a lower-neighbor term later.
 
-![First placement of A0 (run r02)](runs/pictures/r02_first_placement.png)
+![Final layout of A0 (run r05), drawn from the GDS by `make layout-picture`](doc/layout.png)
 
 ## Targets and results
 
-Figures come from the runs named, at the commits their records give. Nothing
-here is signed off yet: the full sign-off run has not been made.
+Figures come from the runs named, at the commits their records give. The
+last full sign-off run of A0 (r05, third run) gives SIGNOFF PASS, and the
+project's own checks pass on the same layout.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, setup | 943 ps, 28 ps uncertainty, 5% OCV | WNS +64.1 ps after placement, ideal clocks | r02 |
-| Hold at FF | 10 ps uncertainty | +14.4 ps at global route after the tree and repair, on a copy of r02 | r03 |
-| Setup at global route | as above | +2.3 ps after repair | r03 |
-| Throughput | 1,024 cycles a codeword | 1,024 (workload), 1,024 (lone stream) | bench, doc/verification.rst |
-| Cells | about 50,000 | 49,601 logic cells, 54,215 with buffers and ties | r01 |
+| Core clock at SS, setup | 943 ps, 28 ps uncertainty, 5% OCV | +13.9 ps (func SS, sign-off, extracted) | r05 |
+| Hold at FF | 10 ps uncertainty | +5.9 ps (func and shift FF) | r05 |
+| Throughput | 1,024 cycles a codeword | 1,024 (workload), 1,024 (lone stream) | bench, r05 |
+| Cells | about 50,000 | 49,601 logic cells, 54,197 synthesized, 61,506 placed | r01, r05 |
 | Coupling classes | 8 to 16 | 16 | r01 |
-| Utilization over the L less macros | 52% | 41.0% (outline not frozen) | r02 |
-| SLVT share | at most 28% of cells | 11.3% | r02 |
-| Port budgets | streams 470 ps, LLR 330 ps, APB 5 ns | in the SDCs; met at placement | r02 |
-| Signals on M1 to M7 | M7 top | not routed yet | |
-| Static IR drop | 3% per rail | not run | |
-| Coverage | 90% lines and branches | 98.7% and 98.6% | doc/verification.rst |
-| Mutants | 26 of 30, 14 of 20 in control | 27 of 30, 17 of 20 | doc/verification.rst |
+| Utilization over the L less macros | 52% | 52.9% | r05 |
+| SLVT share | at most 28% of cells | 10.3% | r05 |
+| Port budgets | streams 470 ps, LLR 330 ps, APB 5 ns | met in sign-off's timing; port skew 46.6 ps (window 47.2 ps) | r05 |
+| Signals on M1 to M7 | M7 top | M2 to M7 | r05 |
+| Static IR drop | 3% per rail | 2.64% (16.6 mV) at 67.6 mW | r05 |
+| DRC, LVS | clean | deck clean; LVS on traced metal; no router marker | r05 |
+| Coverage | 90% lines and branches | 98.7% and 98.6% | r05 |
+| Mutants | 85% of 30, 70% of 20 in control | 90% and 85% | r05 |
 
 ## What is closed and what is open
 
 Closed: the specification (doc/plan.rst, doc/interface.rst), the design
 review table (doc/design_review.rst), the Murphi models (`make model`), the
 full A0 RTL with all 18 macros, the testbench, the constraints by mode, and
-the flow through placement with scan chains stitched, the project's own scan
-flush and four-state simulation.
+the flow from RTL to GDS under make: synthesis, scan swap and stitching,
+floorplan, grid, placement, clock tree, global and detailed route, a scripted
+ECO on the extracted route, a notch-edge stage, final, GDS and the hand-off
+views. The full sign-off run gives SIGNOFF PASS. The own checks (four-state,
+scan flush on the final netlist, floorplan, clock window) pass and were each
+seen to fail on a planted input (doc/verification.rst). The outline is frozen
+at 266.49 x 177.66 um (doc/plan.rst).
 
 Open:
 
-- The outline is sized from the plan's cell estimate, so utilization is 41%.
-  At the measured area seven upright macro pairs no longer fit the 52% box,
-  and the arrangement has to change before the outline is frozen.
-- Detailed routing, GDS, the hand-off views and the full sign-off run. The
-  clock tree and global route have run once, on a copy of the first placement
-  without scan stitching (r03).
+- Setup at SS (+13.9 ps), hold at FF (+5.9 ps) and the port-register window
+  (46.6 of 47.2 ps) pass with little room.
 - The locked limits give `cells = 100000`, twice the specification's 50,000.
-  The limits file is kept as it is; the size is measured against 50,000 in r01.
+  The limits file is kept as it is, the item stands in signoff/pending, and
+  the size is measured against 50,000 in r01.
 - B0.
 
 ## Use
@@ -62,9 +65,14 @@ It runs sign-off's lock, design, bench, coverage and mutant checks beside the
 flow through global placement, then `signoff run --early` on the placed
 database and the floorplan check. Other targets: `make synth`, `make place`,
 `make check-floorplan`, `make model` (needs Debian's rumur, which it installs),
-`make bench`, `make signoff`. Stages keep checkpoints in `build/icc` and rerun
-only when the content of their inputs changes. `THREADS` (default 4) pins the
-thread count of each OpenROAD run; the run records use the default.
+`make bench`, `make views` (GDS, LEF, Liberty by corner, netlist, SPEF, SDCs),
+`make check-final`, and `make signoff`, which builds to GDS, runs the own
+checks and then the full sign-off run. `make` alone builds to GDS and the
+hand-off views. `runs/signoff.csv` is written by `signoff run --record`.
+Stages keep checkpoints in `build/icc` and rerun only when the content of
+their inputs or their command changes. `THREADS` (default 8) pins the thread
+count of each OpenROAD run. It is part of every stage's command, so another
+value rebuilds from the first OpenROAD stage; runs r04 and r05 use 8.
 
 ## Tools
 
