@@ -6,9 +6,12 @@ B0_UTILIZATION_TARGET := 56
 A0_BUILD ?= build/icc
 
 # B0's stages are A0's, run by a second make in B0's build folder, with A0's build named for the floorplan.
-# B0_THREADS lets both variants route side by side within the machine's memory (a detailed route of A0 on
-# eight threads peaks at about 23 GB).
+# B0_THREADS sets B0's thread count apart from A0's.
 B0_THREADS ?= $(THREADS)
+# B0's detailed route waits for A0's ECO. Each needs over 21 GB in detailed routing (A0 on eight threads peaked at
+# 25.4 GB in route and ECO, B0 on six at 21.7 GB in route and 25.6 GB in ECO, runs r07 and the third B0 attempt),
+# so side by side they would need more than a 47 GB machine has. Their earlier stages still run side by side.
+B0_ROUTE_AFTER ?= eco
 B0_MAKE = $(MAKE) --no-print-directory BUILD=$(B0_BUILD) DESIGN_JSON=$(B0_DESIGN) A0_BUILD=$(BUILD) THREADS=$(B0_THREADS)
 
 # In B0's build folder the floorplan stage starts from A0's floorplan database, and the floorplan check holds the
@@ -26,7 +29,7 @@ UPPER_LAYER_ADJUSTMENT := 0.15
 export ICC_UTILIZATION_TARGET := $(B0_UTILIZATION_TARGET)
 endif
 
-.PHONY: b0 b0-src b0-synth b0-scan b0-floorplan b0-place b0-ci-flow b0-final b0-views b0-check-final b0-four-state \
+.PHONY: b0 b0-src b0-synth b0-scan b0-floorplan b0-place b0-groute b0-ci-flow b0-final b0-views b0-check-final b0-four-state \
   b0-bench b0-signoff b0-clean
 
 # PATCHED SOURCES
@@ -54,7 +57,10 @@ b0-ci-flow: b0-floorplan
 b0-place: b0-floorplan
 	$(B0_MAKE) place
 
-b0-final: b0-place
+b0-groute: b0-place
+	$(B0_MAKE) groute
+
+b0-final: b0-groute $(B0_ROUTE_AFTER)
 	$(B0_MAKE) final
 
 b0: b0-final

@@ -9,7 +9,8 @@ from openroad import Design, Tech
 # UNITS
 # Synthesis flattens the design and names only the registers, after the wire that each drives. A register
 # that drives a port of its module takes the name of the wire that the port meets in icc, so those names
-# appear here without a prefix. The first match wins.
+# appear here without a prefix. B0's lower-neighbor table (lower[...]) is an APB register like the retention
+# table. The first match wins.
 UNIT_NAMES = [
     ("stream", r"u_stream_in\d\.|u_accept\.|head_(data|tag)\[|beat_|rs\d_ready\b"),
     ("history", r"u_history\.g_context\[(\d+)\]\."),
@@ -17,7 +18,7 @@ UNIT_NAMES = [
     ("coef", r"u_coef\.|hold_word0\b"),
     ("lanes", r"g_lane\["),
     ("output", r"u_llr_out\.|llr_(data|tag)\[|llr_valid\b"),
-    ("apb", r"u_(apb|bridge|regs)\.|(access|ack|req)_|presetn_held\b|apb_|enable\b|retention\[|base\[|coef_"),
+    ("apb", r"u_(apb|bridge|regs)\.|(access|ack|req)_|presetn_held\b|apb_|enable\b|retention\[|lower\[|base\[|coef_"),
 ]
 UNITS = ["stream", "history0", "history1", "history2", "history3", "update", "coef", "lanes", "output", "apb",
          "other"]
