@@ -26,6 +26,10 @@ export ICC_REFERENCE_ODB := $(A0_BUILD)/2_floorplan.odb
 # B0 at eight classes left 175 overflows in 125 gcells after global routing with A0's quarter kept back on
 # M4 to M7, where those layers were 37% used; B0 keeps back 15% there.
 UPPER_LAYER_ADJUSTMENT := 0.15
+# B0's first sign-off found one history register 54 um from its clock leaf, at 65.6 ps of clock-pin slew at TT
+# against 60. B0's ECO moves such registers to a nearer leaf. A0 signed off without that step, and its frozen
+# scripts must rebuild the same database, so A0 keeps FAR_SINKS at 0.
+FAR_SINKS := 1
 export ICC_UTILIZATION_TARGET := $(B0_UTILIZATION_TARGET)
 endif
 

@@ -2,6 +2,8 @@
 PYTHON_EXE ?= python3
 # Share of M4 to M7 that the global router keeps back for the detailed router
 UPPER_LAYER_ADJUSTMENT ?= 0.25
+# 1 lets the ECO move registers that hang far from their clock leaf (flow/eco_far_sinks.tcl)
+FAR_SINKS ?= 0
 VIEWS := $(BUILD)/views
 LAYOUT_PICTURE ?= doc/layout.png
 PICTURE_DATA := $(BUILD)/8_final_pictures.npz
@@ -31,8 +33,8 @@ route-spef: route
 
 # Repair on the extracted route: hold buffers that block setup come out, then setup, hold and slew repair.
 eco: route-spef
-	$(call stage,$(BUILD)/7_1_eco.odb,$(BUILD)/7_route.odb $(BUILD)/7_route.spef $(BUILD)/reports/7_route_drc.rpt flow/eco.tcl flow/backend.tcl flow/load.tcl $(ICC_SDC),\
-	  $(OPENROAD) flow/eco.tcl)
+	$(call stage,$(BUILD)/7_1_eco.odb,$(BUILD)/7_route.odb $(BUILD)/7_route.spef $(BUILD)/reports/7_route_drc.rpt flow/eco.tcl flow/eco_far_sinks.tcl flow/report_clocks.tcl flow/backend.tcl flow/load.tcl $(ICC_SDC),\
+	  ICC_FAR_SINKS=$(FAR_SINKS) $(OPENROAD) flow/eco.tcl)
 
 final: eco
 	$(call stage,$(BUILD)/8_final.odb,$(BUILD)/7_1_eco.odb flow/final.tcl flow/report_clocks.tcl flow/backend.tcl flow/load.tcl $(ICC_SDC),\

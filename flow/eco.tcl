@@ -82,6 +82,12 @@ dict for {name net} $slow_leaves {
 }
 puts "eco: $moved_leaves clock leaf buffers moved"
 
+# FAR CLOCK SINKS
+# Only where ICC_FAR_SINKS is 1 (B0).
+if {$::env(ICC_FAR_SINKS)} {
+  source [file join [file dirname [info script]] eco_far_sinks.tcl]
+}
+
 # HOLD BUFFERS ON FAILING SETUP PATHS
 # The tree stage buffers input stems for hold before the routed arrivals are known, and such a buffer also
 # delays the long branch behind the stem. One on a failing setup path goes where every path through it still
