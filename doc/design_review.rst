@@ -378,8 +378,10 @@ named in the last column is B0's release run, which has not been made yet.
      - A0's bench runs, with bits 127:80 random and, outside ``test=apb``
        and ``test=random``, the table at zero. ``test=lower`` part
        ``states`` (every lane with every state below, 0 included, against
-       its entry). No bench run sends a beat with bits 127:80 all zero while
-       ``LOWER0`` is 0 and other entries are nonzero.
+       its entry) and part ``zero`` (``LOWER0`` at 0, the other entries
+       nonzero with -32 and +31 among them, beats with bits 127:80 at zero
+       on both streams, every LLR equal to the model's and to that of the
+       table at zero).
    * - N5
      - The plan puts the 9-bit add of lat and low in series with the
        multiply and accepts about 110 ps less slack on the E3 to E4 path at

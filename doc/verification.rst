@@ -137,7 +137,7 @@ to an older table in acceptance order, and ``rst_n`` clears the table and both
 copies.
 
 Sign-off allows 12 bench runs, so B0's new cases share one run,
-``test=lower``, in five parts (``+part=`` runs one alone):
+``test=lower``, in six parts (``+part=`` runs one alone):
 
 .. list-table::
    :header-rows: 1
@@ -154,6 +154,13 @@ Sign-off allows 12 bench runs, so B0's new cases share one run,
      - the specification's worked examples, every state below in every lane
        with eight distinct values, then the complemented table and random
        tables with all terms active
+   * - ``zero``
+     - ``LOWER0`` at 0 and the other seven entries nonzero, -32 and +31
+       among them, while both streams send beats with bits 127:80 at zero.
+       Every such LLR is checked against the model and against the LLR of
+       the table at zero, and in every lane some other entry would have
+       changed it. One swept codeword per stream then shows the nonzero
+       entries in use.
    * - ``extremes``
      - -32 and +31 at retention 0 and 255 against back-pattern, lateral and
        base extremes, the exact sum extremes 46,243 and -46,784
@@ -170,6 +177,11 @@ faults in the B0 RTL were each seen to fail the bench in scratch copies,
 among them lanes reading the live table or the other stream's copy, copies
 not cleared by ``rst_n``, the state below taken from the next lane, and the
 lower product zero-extended or cut to 13 bits.
+Part ``zero`` was seen to fail on two more, lanes that take ``LOWER3``
+for a state below of 0, and a ``LOWER0`` towards the lanes taken from
+``LOWER5``. Both stop at the model check on the first beat. With the first
+fault planted in the model as well, the comparison with the table at zero
+stops the run on that beat.
 
 From ``signoff run signoff/icc_b0.toml --only lock,design,bench,coverage,mutants``
 on B0 with eight coupling classes, at commit 917dd1a:

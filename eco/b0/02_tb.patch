@@ -141,17 +141,19 @@
  
    // MONITOR STATE
    longint accepted_count;
-@@ -444,6 +464,9 @@
+@@ -444,6 +464,11 @@
    bit cover_edge_low;
    bit cover_base_minimum;
    bit cover_base_maximum;
 +  bit lower_seen [string];
++  bit zero_field_on;              // beats without states below also checked against the table at zero
++  int zero_field_beats;
 +  int lower_window_old;
 +  int lower_window_new;
  
    // MODEL STATE
    function automatic void clear_registers();
-@@ -456,6 +479,24 @@
+@@ -456,6 +481,24 @@
      coef_cmd_shadow = '0;
      for (int k = 0; k < 8; k++)
        staging_shadow[k] = '0;
@@ -176,7 +178,7 @@
    endfunction
  
    function automatic void clear_row_registers();
-@@ -464,10 +505,13 @@
+@@ -464,10 +507,13 @@
      zero_row.lateral = '0;
      zero_row.row = -1;
      zero_row.number = -1;
@@ -190,7 +192,7 @@
      end
    endfunction
  
-@@ -499,6 +543,7 @@
+@@ -499,6 +545,7 @@
      end
      recent.delete();
      last_accepted_stream = -1;
@@ -198,7 +200,7 @@
      clear_registers();
      clear_row_registers();
    endfunction
-@@ -514,6 +559,8 @@
+@@ -514,6 +561,8 @@
      choice.lateral = row_versions[row][last].lateral;
      choice.row = row;
      choice.number = row_versions[row][last].number;
@@ -207,7 +209,7 @@
      return choice;
    endfunction
  
-@@ -547,14 +594,33 @@
+@@ -547,14 +596,33 @@
        void'(row_versions[row].pop_front());
    endfunction
  
@@ -241,7 +243,7 @@
      foreach (row_versions[row][k]) begin
        bit starts;
        bit superseded;
-@@ -566,12 +632,24 @@
+@@ -566,12 +634,24 @@
          choice.lateral = row_versions[row][k].lateral;
          choice.row = row;
          choice.number = row_versions[row][k].number;
@@ -268,7 +270,7 @@
    endfunction
  
    // Loads in acceptance order must never go back to an older version of a row.
-@@ -602,6 +680,45 @@
+@@ -602,6 +682,45 @@
      row_register_load[stream] = -1;
    endfunction
  
@@ -314,7 +316,7 @@
    // LLR CHECK
    function automatic void record_coverage(input word_t stored, input beat_t beat, input row_choice_t choice);
      word_t seen;
-@@ -610,8 +727,9 @@
+@@ -610,8 +729,9 @@
      seen = history_seen(stored, beat.tag.restart);
      retention = int'(retention_shadow[beat.tag.context_id]);
      for (int i = 0; i < CELLS; i++) begin
@@ -326,14 +328,14 @@
        cover_combination[beat.tag.page][lane.state][lane.soft_value] = 1;
        cover_back_class[lane.back_class] = 1;
        cover_lateral_class[lane.lateral_class] = 1;
-@@ -645,9 +763,82 @@
+@@ -645,9 +765,128 @@
          cover_base_minimum = 1;
        if (lane.base == 31)
          cover_base_maximum = 1;
 +      record_lower_coverage(i, lane, retention);
-+    end
-+  endfunction
-+
+     end
+   endfunction
+ 
 +  // Named cases of the lower-neighbor term. The three-term total is the LLR before saturation without the term.
 +  function automatic void record_lower_coverage(input int lane_index, input lane_t lane, input int retention);
 +    int three_term;
@@ -392,9 +394,9 @@
 +        if (lane.total > 7)
 +          lower_seen["swung from below to above"] = 1;
 +      end
-     end
-   endfunction
- 
++    end
++  endfunction
++
 +  function automatic void expect_lower_cases(input string name, input string cases [$]);
 +    string missing;
 +    missing = "";
@@ -406,10 +408,56 @@
 +    $display("%s: %0d cases seen", name, cases.size());
 +  endfunction
 +
++  // With LOWER0 at 0 a beat whose bits 127:80 are zero must give the LLRs of the table at zero.
++  function automatic void check_zero_field(input int stream, input word_t stored, input beat_t beat,
++                                           input row_choice_t kept [$], input int retention [$],
++                                           input logic [63:0] actual);
++    lower_table_t zero_table;
++    logic [63:0] expected;
++    logic [63:0] first_expected;
++    bit same;
++    zero_table = '0;
++    first_expected = '0;
++    same = 0;
++    foreach (kept[k])
++      foreach (retention[r]) begin
++        expected = beat_llr(stored, beat.data, beat.tag, kept[k].back, kept[k].lateral, zero_table, retention[r],
++                            base_shadow, classes);
++        if (k == 0 && r == 0)
++          first_expected = expected;
++        if (expected == actual)
++          same = 1;
++      end
++    zero_field_beats++;
++    if (!same)
++      fail($sformatf("zero field: stream %0d context %0d word %0d differs from the table at zero: expected %h, got %h (expected/actual:%s)",
++                     stream, beat.tag.context_id, beat.tag.word, first_expected, actual,
++                     lane_differences(first_expected, actual)));
++    if (kept.size() == 1 && retention.size() == 1 && retention[0] > 0)
++      record_zero_field(stored, beat, kept[0], retention[0], actual);
++  endfunction
++
++  // A case counts only where another entry in place of LOWER0 would have changed the lane's LLR.
++  function automatic void record_zero_field(input word_t stored, input beat_t beat, input row_choice_t choice,
++                                            input int retention, input logic [63:0] actual);
++    word_t seen;
++    lane_t lane;
++    seen = history_seen(stored, beat.tag.restart);
++    for (int i = 0; i < CELLS; i++)
++      for (int j = 1; j < LOWER_ENTRIES; j++) begin
++        lane = lane_compute(seen[8*i +: 8], cell_state(beat.data, i), cell_soft(beat.data, i), j, int'(beat.tag.page),
++                            choice.back, choice.lateral, choice.lower, retention, base_shadow, classes);
++        if (lane.llr[3:0] != actual[4*i +: 4]) begin
++          lower_seen[$sformatf("lane %0d below 0, another entry differs", i)] = 1;
++          lower_seen[$sformatf("LOWER%0d differs from LOWER0", j)] = 1;
++        end
++      end
++  endfunction
++
    function automatic string lane_differences(input logic [63:0] expected, input logic [63:0] actual);
      string text;
      text = "";
-@@ -675,6 +866,8 @@
+@@ -675,6 +914,8 @@
      bit matched [2];
      int choices;
      int context_id;
@@ -418,7 +466,7 @@
      context_id = int'(beat.tag.context_id);
      if (!history_readable(beat.tag))
        fail($sformatf("testbench reads context %0d word %0d without restart before the model knows it",
-@@ -701,7 +894,7 @@
+@@ -701,7 +942,7 @@
        keep = 0;
        foreach (retention[r]) begin
          expected = beat_llr(stored, beat.data, beat.tag, row_register[stream][k].back, row_register[stream][k].lateral,
@@ -427,7 +475,7 @@
          if (k == 0 && r == 0)
            first_expected = expected;
          if (expected == actual) begin
-@@ -721,9 +914,24 @@
+@@ -721,11 +962,28 @@
        retention_switched[context_id] = 1;
        retention_switches++;
      end
@@ -452,8 +500,12 @@
 +      record_lower_load(stream);
      if (coverage_on && kept.size() == 1)
        record_coverage(stored, beat, kept[0]);
++    if (zero_field_on && beat.data[127:80] == '0)
++      check_zero_field(stream, stored, beat, kept, retention, actual);
      history_apply(beat.tag, beat.data);
-@@ -946,6 +1154,13 @@
+   endfunction
+ 
+@@ -946,6 +1204,13 @@
        end else if (!core_armed && rs_valid[s] && rs_ready[s])
          stream_offering[s] = 0;
  
@@ -467,7 +519,7 @@
      // output transfers and the valid/ready rule
      if (core_armed) begin
        if (llr_pending && core_low_run == 0 && core_release_edges == 0) begin
-@@ -1074,6 +1289,8 @@
+@@ -1074,6 +1339,8 @@
      apb_paddr = address;
      apb_pwdata = write ? wdata : random32();
      apb_start_cycle = cycle;
@@ -476,7 +528,7 @@
      start_pclk = pclk_cycle;
      apb_setup_count++;
      pclk_step_wait();
-@@ -1121,6 +1338,28 @@
+@@ -1121,6 +1388,28 @@
      row_versions[row].push_back(version);
    endfunction
  
@@ -505,7 +557,7 @@
    function automatic void close_row_version(input int row);
      row_versions[row][row_versions[row].size() - 1].done = 1;
      row_versions[row][row_versions[row].size() - 1].done_cycle = cycle;
-@@ -1153,6 +1392,8 @@
+@@ -1153,6 +1442,8 @@
            fail("testbench changes the configuration under traffic");
          if (request.address == COEF_CMD_ADDR && request.data[8])
            open_row_version(int'(request.data[7:0]));
@@ -514,7 +566,7 @@
        end
        apb_transfer(request.write, request.address, request.data, request.hold, rdata, error, done);
        if (done && !error && request.write && request.address == COEF_CMD_ADDR)
-@@ -1171,6 +1412,8 @@
+@@ -1171,6 +1462,8 @@
              fail($sformatf("APB write of %h to %h: done %0d pslverr %0d", request.data, request.address, done, error));
            if (request.address == COEF_CMD_ADDR && request.data[8])
              close_row_version(int'(request.data[7:0]));
@@ -523,7 +575,7 @@
            if (live_retention_allowed && request.address >= RETENTION_ADDR && request.address < RETENTION_ADDR + 16)
              retention_done[(request.address - RETENTION_ADDR) >> 2] = cycle;
            else
-@@ -1241,6 +1484,10 @@
+@@ -1241,6 +1534,10 @@
      apb_request(APB_ERROR, write, address, data);
    endtask
  
@@ -534,7 +586,7 @@
    function automatic bit config_address(input logic [11:0] address);
      return (address >= RETENTION_ADDR && address < RETENTION_ADDR + 16) ||
             (address >= BASE_ADDR && address < BASE_ADDR + 4 * BASE_ENTRIES);
-@@ -1282,6 +1529,11 @@
+@@ -1282,6 +1579,11 @@
        return staging_shadow[(address - COEF_DATA_ADDR) >> 2];
      if (address >= BASE_ADDR && address < BASE_ADDR + 4 * BASE_ENTRIES)
        return {26'b0, base_shadow[6 * ((address - BASE_ADDR) >> 2) +: 6]};
@@ -546,7 +598,7 @@
      return '0;
    endfunction
  
-@@ -2049,7 +2301,10 @@
+@@ -2049,7 +2351,10 @@
                apb_write(COEF_CMD_ADDR, 32'(row));
                apb_check(COEF_DATA_ADDR + 12'(4 * random_below(8)));
              end
@@ -558,7 +610,7 @@
              4: begin
                int c;
                c = random_below(CONTEXTS);
-@@ -2109,7 +2364,7 @@
+@@ -2109,7 +2414,7 @@
      apb_check(BASE_ADDR + 12'(4 * (BASE_ENTRIES - 1)));
      apb_check(BASE_ADDR + 12'(4 * (BASE_ENTRIES - 2)));
  
@@ -567,7 +619,7 @@
      apb_expect_error(1, ID_ADDR, 32'h0);
      apb_expect_error(1, STATUS_ADDR, 32'hFFFF_FFFF);
      apb_check(ID_ADDR);
-@@ -2120,9 +2375,10 @@
+@@ -2120,9 +2425,10 @@
        apb_expect_error(0, unmapped[i], 0);
        apb_expect_error(1, unmapped[i], random32());
      end
@@ -581,7 +633,7 @@
      end
      unmapped = '{12'h001, 12'h005, 12'h006, 12'h007, 12'h012, 12'h023, 12'h041, 12'h05E, 12'h102, 12'h27F};
      foreach (unmapped[i]) begin
-@@ -2725,6 +2981,434 @@
+@@ -2725,6 +3031,511 @@
      check_idle();
    endtask
  
@@ -637,6 +689,14 @@
 +      for (int j = 0; j < LOWER_ENTRIES; j++)
 +        cases.push_back($sformatf("lane %0d below %0d", i, j));
 +    expect_lower_cases(name, cases);
++  endfunction
++
++  // Beats of an engine with no state below carry zero in bits 127:80.
++  function automatic void clear_below(input int s, input int words);
++    int first;
++    first = stimulus::drive_queue[s].size() - words;
++    for (int n = 0; n < words; n++)
++      stimulus::drive_queue[s][first + n].data[127:80] = '0;
 +  endfunction
 +
 +  task automatic start_lower_part();
@@ -994,16 +1054,85 @@
 +    check_idle();
 +  endtask
 +
++  // LOWER0 at 0 under the firmware rule, every other entry nonzero, both extremes among them.
++  task automatic lower_zero_field();
++    int values [LOWER_ENTRIES];
++    int pool [$];
++    int rows [3];
++    string cases [$];
++    start_lower_part();
++    pool = '{-32, 31};
++    while (pool.size() < LOWER_ENTRIES - 1) begin
++      int value;
++      bit taken;
++      value = random_range(-31, 30);
++      taken = value == 0;
++      foreach (pool[k])
++        if (pool[k] == value)
++          taken = 1;
++      if (!taken)
++        pool.push_back(value);
++    end
++    values[0] = 0;
++    for (int j = 1; j < LOWER_ENTRIES; j++) begin
++      int pick;
++      pick = random_below(pool.size());
++      values[j] = pool[pick];
++      pool.delete(pick);
++    end
++    write_lower_table(values);
++
++    // Small coefficients and base values keep most LLRs inside the range, where a wrong entry shows.
++    write_retention(-1);
++    for (int p = 0; p < 3; p++)
++      write_base_values(p, -6, 6);
++    for (int r = 0; r < 3; r++) begin
++      rows[r] = 56 + r;
++      write_random_row(rows[r], 2);
++    end
++    set_enable(1);
++
++    zero_field_on = 1;
++    zero_field_beats = 0;
++    for (int c = 0; c < CONTEXTS; c++) begin
++      queue_safe_codeword(c / 2, c, rows[c % 3], c % 3, 64);
++      clear_below(c / 2, 64);
++    end
++    for (int round = 0; round < 3; round++)
++      for (int c = 0; c < CONTEXTS; c++) begin
++        queue_codeword(c / 2, c, rows[(round + c) % 3], random_below(4), chance(60), 0, 0, 32, 20, 3, 60);
++        clear_below(c / 2, 32);
++      end
++    wait_drain();
++    zero_field_on = 0;
++    $display("zero field: %0d beats against the table at zero", zero_field_beats);
++
++    // one swept codeword per stream shows that the copies hold the nonzero entries
++    for (int s = 0; s < 2; s++) begin
++      queue_codeword(s, 2 * s, rows[s], 0, 0, 0, 0, 8);
++      sweep_below(s, 8);
++    end
++    finish_lower_part();
++    for (int i = 0; i < CELLS; i++)
++      cases.push_back($sformatf("lane %0d below 0, another entry differs", i));
++    for (int j = 1; j < LOWER_ENTRIES; j++)
++      cases.push_back($sformatf("LOWER%0d differs from LOWER0", j));
++    expect_lower_cases("zero field", cases);
++    expect_every_below("zero field, table in use");
++  endtask
++
 +  task automatic test_lower(input string part);
 +    case (part)
 +      "all": begin
 +        lower_apb();
 +        lower_states();
++        lower_zero_field();
 +        lower_extremes();
 +        lower_saturation();
 +        lower_traffic();
 +      end
 +      "states": lower_states();
++      "zero": lower_zero_field();
 +      "extremes": lower_extremes();
 +      "saturation": lower_saturation();
 +      "apb": lower_apb();
@@ -1016,13 +1145,15 @@
    // MAIN
    int seed;
    real watchdog_us;
-@@ -2794,6 +3478,13 @@
+@@ -2794,6 +3605,15 @@
      {cover_count_full, cover_count_zero, cover_retention_full, cover_back_minimum, cover_back_maximum,
       cover_lateral_minimum, cover_lateral_maximum, cover_half_positive, cover_half_negative, cover_saturate_high,
       cover_saturate_low, cover_edge_high, cover_edge_low, cover_base_minimum, cover_base_maximum} = '0;
 +    lower_version_count = 0;
 +    lower_window_old = 0;
 +    lower_window_new = 0;
++    zero_field_on = 0;
++    zero_field_beats = 0;
 +    llr_ready_dropped = 0;
 +    lower_write_open = 0;
 +    apb_pready_last = 0;
@@ -1030,7 +1161,7 @@
      classes = 16;
      model_power_up();
  
-@@ -2820,6 +3511,12 @@
+@@ -2820,6 +3640,12 @@
        "reset": test_reset();
        "restart": test_restart();
        "model": test_model();
