@@ -4,7 +4,7 @@ ICC integration notes
 ICC is delivered as one flat hard block, ``icc``, in ASAP7. It takes the retry
 reads of all eight channel engines on two read streams, hands 4-bit LLRs to the
 soft LDPC decoder, and is set up by firmware over APB. Two variants share the
-outline, pins, port budgets and latencies. A0 is built and signed off. B0 adds
+outline, pins, port budgets and latencies. A0 is built and signed off. B0, not yet signed off, adds
 a lower-neighbor term to every lane, reads the state below each cell from beat
 bits 127:80 and has eight more registers. Both netlists use the cell name
 ``icc``, so the chip takes one variant at a time.
@@ -216,9 +216,10 @@ its budget.
    * - Variant
      - Static IR drop and run
    * - A0
-     - 2.62% (16.5 mV) at 67.7 mW, run r07
+     - 2.62% (16.5 mV) at 67.7 mW, runs r07 and r08
    * - B0
-     - not measured, because B0 did not reach sign-off (run r07)
+     - 2.65% (16.7 mV) at 68.7 mW, attempt 3 in run r08 (B0 is not signed
+       off, see the known limits)
 
 Registers
 ---------
@@ -493,6 +494,8 @@ Known limits
   synthesizes to 52,545 logic cells and 6,600.8 um² of cells, 5.1% more cell
   area than A0, and scaled by cell area the plan estimates about 55.6% in the
   frozen outline until B0 is placed and routed (ICC design plan, section B0,
-  Size). B0's third layout attempt held 8,018 um² of cells after global-route repair, 55.3% (run r07); it was not taken to a final layout in that run. B0's final floorplan check
+  Size). B0's third layout attempt ended with 8,029 um² of cells,
+  55.4%, and passed sign-off except for clock-pin slew at TT on one register
+  (65.6 ps against 60, run r08). B0 is not signed off. B0's final floorplan check
   (``make b0-check-final``) fails when utilization lies more than one point
   from 56%.

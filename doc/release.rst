@@ -3,7 +3,7 @@ ICC release 1.0
 
 Release 1.0 is to hand off two variants of ICC in one outline, built from one
 commit of this repository by ``make -j 2 signoff``. It is not declared yet:
-A0 signs off, and B0 has not reached sign-off (run r07). Both are flat in ASAP7 at
+A0 signs off with ``--release``, and B0 has not signed off (run r08). Both are flat in ASAP7 at
 1.06 GHz with 18 ``fakeram_256x128`` macros, in the frozen L-shaped outline of
 266.49 x 177.66 um, with the same pins and pin order.
 
@@ -31,8 +31,8 @@ Variants
 Figures
 -------
 
-A0, from run r07 at commit 40b962c (``signoff run signoff/icc.toml --record``
-and then ``--release``, both SIGNOFF PASS):
+A0, from run r08 at commit e478f27 (``make -j 2 signoff SIGNOFF_ARGS=--release``
+from a fresh clone, SIGNOFF PASS with ``--release``; the same figures as r07):
 
 - setup +14.9 ps at SS, hold +0.7 ps at FF, in func and shift
 - port skew 27.3 ps against the 47.2-ps window, clock-pin slew 35.1 ps at TT
@@ -41,16 +41,23 @@ and then ``--release``, both SIGNOFF PASS):
 - no router marker, DRC deck clean, LVS passed
 - coverage 98.7% of lines and 98.6% of branches, mutants 90% and 85%
 
-B0, from CI and run r07: coverage 100% and 100%, mutants 86.7% and 85%,
-throughput 1,024 cycles a codeword, 52,545 logic cells; its third layout
-attempt routed globally without overflow at 55.3% utilization with setup
-+11.6 ps and hold +5.1 ps after repair, and its detailed route left two
-markers for the ECO.
+B0, from its best final layout (attempt 3 in run r08, commit 04a845f), whose
+sign-off passed every check but one item:
+
+- setup +25.4 ps at SS, hold +3.1 ps at FF
+- clock-pin slew at TT 65.6 ps on one register of 6,042, against 60 (the miss)
+- 68.7 mW, static IR drop 2.65% (16.7 mV)
+- 64,523 placed cells, 55.4% utilization, SLVT 10.5%, in A0's outline and pins
+- no router marker, DRC deck clean, LVS passed
+- coverage 100% and 100%, mutants 86.7% and 85%, 1,024 cycles a codeword
 
 Open items
 ----------
 
-- B0's ECO, sign-off and ``--release`` run.
+- B0's clock-pin slew miss. The ECO's fix for it, run on the release run's
+  route, left setup at -0.2 ps on one endpoint and two metal-spacing markers,
+  so a second ECO round, B0's sign-off and its ``--record`` and ``--release``
+  runs are open.
 - A0's hold at FF at the macros' write-data pins is +0.7 ps.
 - The macro's Liberty is typical only, so the paths into and out of the
   macros, the power and the IR drop are estimates.
@@ -69,8 +76,8 @@ From a clean checkout, with the tools listed in the README on the path::
 to GDS with its ECO, writes the hand-off views, runs the project's own checks
 and then ``signoff run`` on ``signoff/icc.toml`` and ``signoff/icc_b0.toml``.
 Sign-off takes ``--record`` and ``--release`` in separate runs.
-B0's stages run with ``B0_THREADS`` so that both detailed routes fit in the
-machine's memory. ``THREADS`` and ``B0_THREADS`` are part of every stage's
+B0's stages run with ``B0_THREADS``, and B0's detailed route waits for A0's
+ECO so that the two detailed routes never share the machine's memory. ``THREADS`` and ``B0_THREADS`` are part of every stage's
 command, and the release run used 8 and 6. The views of each variant are:
 
 .. list-table::

@@ -90,3 +90,27 @@ with taps, ties and buffers, without fill.
      - none (no congested cells)
      - not run
      - 8,018
+   * - `r08 <r08_release_run.rst>`_ release run, A0 at one commit
+     - final, GDS, views, full sign-off with ``--release`` (PASS)
+     - +14.9 (sign-off and flow)
+     - 0
+     - +0.7 (func and shift FF)
+     - none (no congested cells)
+     - 0 router markers; DRC deck clean
+     - 7,665
+   * - `r08 <r08_release_run.rst>`_ B0 attempt 3, final
+     - final, GDS, views, full sign-off (FAIL: clock-pin slew at TT on one pin, record)
+     - +25.4 (sign-off and flow)
+     - 0
+     - +3.1 (func and shift FF)
+     - none (no congested cells)
+     - 0 router markers; DRC deck clean
+     - 8,029
+   * - `r08 <r08_release_run.rst>`_ B0 on the release run's route, ECO with far clock sinks moved
+     - final, GDS, views
+     - -0.2 (flow)
+     - -0.2
+     - +6.8 (flow)
+     - none (no congested cells)
+     - 2 router markers
+     - 8,055

@@ -14,28 +14,30 @@ term in A0's frozen outline and pins, as a patch set in `eco/b0/`.
 
 ## Targets and results
 
-A0's figures come from run r07, the release run, at commit 40b962c:
-`make signoff-a0` from a clean clone, then `signoff run signoff/icc.toml
---record` and `signoff run signoff/icc.toml --release`, which both give
-SIGNOFF PASS, with the project's own checks passing on the same layout. B0's function figures come from CI's sign-off run and its
-layout figures from run r07's B0 attempts. B0 is not signed off
-(see below), so release 1.0 is not declared.
+A0's figures come from run r08 at commit e478f27: `make -j 2 signoff
+SIGNOFF_ARGS=--release` from a fresh clone with an empty build, which gave
+SIGNOFF PASS with `--release` and passed the project's own checks on the same
+layout. They equal r07's figures, and the netlists and Liberty files are
+byte-identical. B0's figures come from its best final layout, attempt 3 in
+r08 at commit 04a845f, whose sign-off passed every check but one item of the
+clock check. B0 is not signed off (see below), so release 1.0 is not
+declared.
 
-| Target | Specification | A0 (r07) | B0 |
+| Target | Specification | A0 (r08) | B0 (r08, attempt 3) |
 |---|---|---|---|
-| Core clock at SS, setup | 943 ps, 28 ps uncertainty, 5% OCV | +14.9 ps (sign-off, extracted) | +11.6 ps at global route (r07, attempt 2) |
-| Hold at FF | 10 ps uncertainty | +0.7 ps (func and shift) | +5.1 ps at global route |
-| Throughput | 1,024 cycles a codeword | 1,024 (workload and lone stream) | 1,024 (bench) |
-| Cells | about 50,000 (A0), 54,000 (B0) | 49,601 logic, 54,197 synthesized, 61,504 placed | 52,545 logic, 56,706 synthesized |
+| Core clock at SS, setup | 943 ps, 28 ps uncertainty, 5% OCV | +14.9 ps (sign-off, extracted) | +25.4 ps (sign-off, extracted) |
+| Hold at FF | 10 ps uncertainty | +0.7 ps (func and shift) | +3.1 ps (func and shift) |
+| Throughput | 1,024 cycles a codeword | 1,024 (workload and lone stream) | 1,024 (workload and lone stream) |
+| Cells | about 50,000 (A0), 54,000 (B0) | 49,601 logic, 54,197 synthesized, 61,504 placed | 51,963 logic, 56,033 synthesized, 64,523 placed |
 | Coupling classes | 8 to 16 | 16 | 8 |
-| Utilization over the L less macros | 52% (A0), about 56% (B0) | 52.9% | 55.3% after global-route repair (attempt 3, r07) |
-| Die area | at most 47,345 um2 | 47,344.6 um2 | same outline (frozen) |
-| SLVT share | at most 28% of cells | 10.3% | 10.6% at global route |
-| Port budgets | streams 470 ps, LLR 330 ps, APB 5 ns | met; worst port register 27.3 ps from the mean (window 47.2) | 29.7 ps at the tree stage |
-| Clock-pin slew at TT | at most 60 ps | 35.1 ps | not measured |
+| Utilization over the L less macros | 52% (A0), about 56% (B0) | 52.9% | 55.4% |
+| Die area | at most 47,345 um2 | 47,344.6 um2 | same outline (frozen check passed) |
+| SLVT share | at most 28% of cells | 10.3% | 10.5% |
+| Port budgets | streams 470 ps, LLR 330 ps, APB 5 ns | met; worst port register 27.3 ps from the mean (window 47.2) | met; 25.0 ps from the mean |
+| Clock-pin slew at TT | at most 60 ps | 35.1 ps | **65.6 ps on one pin (FAIL)** |
 | Signals on M1 to M7 | M7 top | M2 to M7 | M2 to M7 |
-| Static IR drop | 3% per rail | 2.62% (16.5 mV) at 67.7 mW | not measured |
-| DRC, LVS | clean | deck clean, LVS passed, no router marker | not run |
+| Static IR drop | 3% per rail | 2.62% (16.5 mV) at 67.7 mW | 2.65% (16.7 mV) at 68.7 mW |
+| DRC, LVS | clean | deck clean, LVS passed, no router marker | deck clean, LVS passed, no router marker |
 | Coverage | 90% lines and branches | 98.7% and 98.6% | 100% and 100% |
 | Mutants | 85% of 30, 70% of 20 in control | 90% and 85% | 86.7% and 85% |
 
@@ -48,22 +50,30 @@ testbench, the constraints by mode, and the flow from RTL to GDS under make:
 synthesis, scan swap and stitching, floorplan with the notch keep-out, grid,
 placement, clock tree with port registers held near the mean arrival, global
 and detailed route, a scripted ECO on the extracted route, final, GDS, the
-hand-off views and pictures. A0 signs off (r07). The own checks (four-state,
+hand-off views and pictures. A0 signs off with `--release` from a fresh clone
+at one commit (r08). The own checks (four-state,
 macro activity, scan flush on the final netlist, floorplan, clock window) pass
 and were each seen to fail on a planted input (doc/verification.rst). B0's
 RTL, model and bench patches pass sign-off's function checks in CI.
 
 Open:
 
-- B0 is not signed off (signoff/pending). Its first layout at 16 classes and its second at 8
-  classes both left overflow after global routing in the frozen outline; the
-  third, with less of M4 to M7 kept back from the global router, routed
-  globally without overflow and through detailed route (2 router markers);
-  its ECO was still running when this work landed. Release 1.0, which needs both
-  variants to pass `signoff run --release`, is therefore not declared.
+- B0 is not signed off (signoff/pending). Its first layout at 16 classes and
+  its second at 8 classes both left overflow after global routing in the
+  frozen outline. The third, with less of M4 to M7 kept back from the global
+  router, reached a final layout that passed every sign-off check except
+  clock-pin slew at TT on one register (65.6 ps against 60), which the tree
+  had hung 54 um from its clock leaf (r08). B0's ECO now moves such registers
+  to a nearer leaf. On the release run's route that brought the worst slew to
+  54.4 ps at SS but left setup at -0.2 ps on one endpoint and two
+  metal-spacing markers, which need a second ECO round. B0's sign-off,
+  `--record` and `--release` runs are therefore open, and release 1.0, which
+  needs both variants to pass `signoff run --release`, is not declared.
+- B0's detailed routes from the same global-route stamps differed between two
+  clones, where A0's repeated exactly. The cause was not found.
 - A0's hold at FF is +0.7 ps, at the macros' write-data pins, where the ECO's
   reroute takes back what its repair adds (runs/r06_clean_run.rst).
-- The hand-off views are built by make and listed with checksums in r07, but
+- The hand-off views are built by make and listed with checksums in r08, but
   no `[[rebuilt]]` entry compares them with committed copies, since the
   requirements keep them out of the repository.
 
@@ -82,7 +92,7 @@ which it installs), `make bench`, `make macro-activity`, `make views` (GDS,
 LEF, Liberty by corner, netlist, SPEF, SDCs, pictures), `make path-classes`,
 `make check-final`, and `make signoff`, which builds A0 and B0 to GDS, runs
 the own checks and then sign-off on each (`make -j 2 signoff` builds the two
-side by side; `make signoff-a0` does A0 alone). `make` alone builds A0 to GDS
+side by side, with B0's detailed route waiting for A0's ECO; `make signoff-a0` does A0 alone). `make` alone builds A0 to GDS
 and the hand-off views. `SIGNOFF_ARGS` reaches both sign-off runs:
 `--record` writes `runs/signoff.csv`, and `--release` must then run on its
 own, since sign-off takes the two in separate runs. Stages keep checkpoints in
@@ -90,8 +100,8 @@ own, since sign-off takes the two in separate runs. Stages keep checkpoints in
 changes. `THREADS` (default 8) pins the thread count of each OpenROAD run and
 `B0_THREADS` that of B0's (default `THREADS`). They are part of every
 stage's command, so another value rebuilds from the first OpenROAD stage. The
-release run used 8 and 6, so that both detailed routes fit in 47 GB, and CI
-uses 4 so that both flows fit beside the two function runs.
+release run used 8 and 6, and CI uses 4 so that both flows fit beside the two
+function runs.
 
 B0 is an ECO on the frozen A0, whose RTL and scripts stay as they are.
 `make b0-src` copies `rtl/`, `tb/` and `tests/` to `build/b0/src` and applies
@@ -105,7 +115,8 @@ pins, macro places and the notch blockage), so the power grid comes out as
 A0's, and the floorplan check fails on any macro that is not where A0 placed
 it. Run one B0 target at a time, because each runs a second make on the same
 stages. B0 keeps back 15% of M4 to M7 from its global router where A0 keeps a
-quarter (`UPPER_LAYER_ADJUSTMENT`).
+quarter (`UPPER_LAYER_ADJUSTMENT`), and its ECO moves a register that hangs far
+from its clock leaf to a nearer one (`FAR_SINKS`).
 
 ## Tools
 
