@@ -55,9 +55,13 @@ Open items
 ----------
 
 - B0's clock-pin slew miss. The ECO's fix for it, run on the release run's
-  route, left setup at -0.2 ps on one endpoint and two metal-spacing markers,
-  so a second ECO round, B0's sign-off and its ``--record`` and ``--release``
-  runs are open.
+  route, left setup at -0.16 ps on one endpoint, slew misses on one
+  repair-buffered net that global route had left, and two metal-spacing
+  markers, so a second ECO round, B0's sign-off and its ``--record`` and
+  ``--release`` runs are open.
+- B0's global-route stage does not fail on a slew miss that its repair
+  leaves, and B0's detailed routes differed between two clones with the same
+  stamps.
 - A0's hold at FF at the macros' write-data pins is +0.7 ps.
 - The macro's Liberty is typical only, so the paths into and out of the
   macros, the power and the IR drop are estimates.

@@ -184,7 +184,8 @@ fault planted in the model as well, the comparison with the table at zero
 stops the run on that beat.
 
 From ``signoff run signoff/icc_b0.toml --only lock,design,bench,coverage,mutants``
-on B0 with eight coupling classes, at commit 917dd1a:
+on B0 with eight coupling classes, at commit 917dd1a. CI's run at dd66ee5,
+with part ``zero`` added, gave the same figures and the same seven survivors:
 
 .. list-table::
    :header-rows: 1

@@ -44,6 +44,12 @@ committed. The three SPEF files are one extraction::
     views/icc_func.sdc           3549  d4d869ea36e2a789c9f513a28ea173c75c41bf3d868e54ab8b0ec8ad650e7677
     views/icc_shift.sdc          2738  42f2e2a3fd07d745ff46c197d16e679224c1fbe57542b6226ad409898d2f8350
 
+After B0's ECO step was added (f7f8f51), A0's ECO stage has a new stamp. It
+was run again on this run's A0 route in a clone at dd66ee5 with
+``FAR_SINKS`` at 0: the final netlist, LEF and the three Liberty files have
+the same checksums as above, the SPEF is the same below its dated header, and
+the flow's final slack is again +14.9 and +0.7 ps.
+
 Stage times in this run (8 threads): global placement 389 s, clock tree 159 s,
 global route 1,364 s, detailed route 3,149 s, ECO 1,411 s, sign-off (-j 6)
 about 1,040 s. The pictures are r07's, since the layout is the same.
@@ -120,8 +126,25 @@ nanometres off:
   x = 173 um, on M4 (net ``_005337_``) and M6 (net ``_007362_``). Both ECOs on
   this run's route left the same two.
 
-A second ECO round on the routed database would take both, but it was not run.
-Each round costs a full pass of the detailed router (2,409 s here).
+B0's sign-off on this layout (``signoff run signoff/icc_b0.toml -j 8 --record``
+in a clone at dd66ee5) confirmed the setup miss and found a third item::
+
+    FAIL  electrical   7 of 13 items passed, 603 s
+          fail slew/func/SS: 70 pins over; worst _083312_/C 0.3929 ns (at most 0.32), _083308_/C 0.3928 ns (at most 0.32)
+    FAIL  slack        35 of 36 items passed, 603 s
+          fail setup/func/SS: -0.00016 ns (at least 0), u_history.g_context[0].u_group.select_e2$_SDFF_PN0_/QN to g_lane[9].u_lane.lateral_coef_e3[0]$_DFF_P_/D; 1 of 14585 endpoints miss
+
+- The slew misses sit on one net, ``net16783``, which a repair buffer
+  (``wire16810``, BUFx16f) drives to 60 gate inputs. This run's global-route
+  stage already ended with it (396.8 ps in ``6_groute_electrical.txt``), and
+  neither ECO repaired it, although the flow's final report lists it.
+  Attempt 3's global route had no such net. The global-route stage does not
+  fail on a slew miss, so the run went on.
+
+A second ECO round on the routed database would take the setup miss and the
+markers, and the slew miss needs the ECO's slew repair to see this net. None
+of that was run: each round costs a full pass of the detailed router (2,409 s
+here).
 
 .. image:: pictures/r08_b0_units.png
    :width: 700
@@ -129,17 +152,18 @@ Each round costs a full pass of the detailed router (2,409 s here).
 .. image:: pictures/r08_b0_congestion.png
    :width: 700
 
-================================  ==================  ==================
-Figure                            attempt 3 (04a845f)  ECO at f7f8f51
-================================  ==================  ==================
-setup SS (flow, extracted)        +25.4 ps            -0.2 ps
-hold FF (flow, extracted)         +3.1 ps             +6.8 ps
-worst clock-pin slew at SS        71.9 ps             54.4 ps
-router markers                    0                   2
-cells, cell area                  64,523, 8,029 um2   64,849, 8,055 um2
-utilization, SLVT                 55.4%, 10.5%        55.6%, 10.8%
-power, IR drop (sign-off)         68.7 mW, 2.65%      not run
-================================  ==================  ==================
+====================================  =====================  =====================
+Figure                                attempt 3 (04a845f)    ECO at f7f8f51
+====================================  =====================  =====================
+setup SS (flow, extracted)            +25.4 ps               -0.2 ps
+hold FF (flow, extracted)             +3.1 ps                +6.8 ps
+worst clock-pin slew at SS (flow)     71.9 ps                54.4 ps
+router markers                        0                      2
+cells, cell area                      64,523, 8,029 um2      64,849, 8,055 um2
+utilization, SLVT                     55.4%, 10.5%           55.6%, 10.8%
+power, IR drop (sign-off)             68.7 mW, 2.65%         see above
+sign-off                              FAIL: clocks, record   FAIL: electrical, slack, see above
+====================================  =====================  =====================
 
 Not done: B0's sign-off on the ECO at f7f8f51, a second ECO round, and with
 them B0's ``--record`` and ``--release`` runs. Release 1.0 is not declared.

@@ -65,8 +65,10 @@ Open:
   clock-pin slew at TT on one register (65.6 ps against 60), which the tree
   had hung 54 um from its clock leaf (r08). B0's ECO now moves such registers
   to a nearer leaf. On the release run's route that brought the worst slew to
-  54.4 ps at SS but left setup at -0.2 ps on one endpoint and two
-  metal-spacing markers, which need a second ECO round. B0's sign-off,
+  54.4 ps at SS, but sign-off then failed setup by 0.16 ps on one endpoint
+  and slew on 70 pins of one repair-buffered net that global route had left
+  (393 ps at SS against 320), and the router left two metal-spacing markers.
+  These need a second ECO round. B0's sign-off,
   `--record` and `--release` runs are therefore open, and release 1.0, which
   needs both variants to pass `signoff run --release`, is not declared.
 - B0's detailed routes from the same global-route stamps differed between two
