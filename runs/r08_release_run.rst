@@ -115,19 +115,24 @@ and the worst clock-pin slew fell from 111.9 ps to 54.4 ps at SS.
 What is left
 ~~~~~~~~~~~~
 
-The ECO at f7f8f51 leaves two items, each a few picoseconds or a few
-nanometres off:
+After the ECO at f7f8f51 the flow's final report shows two items:
 
 - Setup at SS is -0.2 ps on one endpoint, from ``select_e2`` of history group
   0 through a 37-load buffer and an ``OAI22x1`` at 160 ps of slew to
-  ``g_lane[9].u_lane.lateral_coef_e3[0]``. The ECO repaired to its margin
-  before the reroute, and the rerouted nets took that back.
+  ``g_lane[9].u_lane.lateral_coef_e3[0]``. The ECO repairs setup to its
+  margin before it routes again, and the final extraction left this endpoint
+  0.2 ps short.
 - Two metal-spacing markers between a rerouted net and obstructions at
   x = 173 um, on M4 (net ``_005337_``) and M6 (net ``_007362_``). Both ECOs on
-  this run's route left the same two.
+  this run's route left these same two, at the same places.
 
 B0's sign-off on this layout (``signoff run signoff/icc_b0.toml -j 8 --record``
-in a clone at dd66ee5) confirmed the setup miss and found a third item::
+in a clone at dd66ee5) passed 27 checks, clock-pin slew among them (43.4 ps at
+TT), and failed three, routing (the two markers), slack and electrical::
+
+    SIGNOFF FAIL icc_b0 (not signed off): 27 passed; failed: routing, slack, electrical; not applicable: antenna, rebuilt, levels, record
+
+The lines of the two timing checks::
 
     FAIL  electrical   7 of 13 items passed, 603 s
           fail slew/func/SS: 70 pins over; worst _083312_/C 0.3929 ns (at most 0.32), _083308_/C 0.3928 ns (at most 0.32)
@@ -165,5 +170,9 @@ power, IR drop (sign-off)             68.7 mW, 2.65%         see above
 sign-off                              FAIL: clocks, record   FAIL: electrical, slack, see above
 ====================================  =====================  =====================
 
-Not done: B0's sign-off on the ECO at f7f8f51, a second ECO round, and with
-them B0's ``--record`` and ``--release`` runs. Release 1.0 is not declared.
+That run's power was 68.7 mW and its IR drop 2.66% (16.7 mV). It wrote B0's
+rows into ``runs/signoff.csv`` in that clone, but they are not committed,
+because a failing layout is no baseline for the release comparison.
+
+Not done: a second ECO round on B0, and with it B0's passing sign-off and its
+``--record`` and ``--release`` runs. Release 1.0 is not declared.
