@@ -107,8 +107,8 @@ with taps, ties and buffers, without fill.
      - 0 router markers; DRC deck clean
      - 8,029
    * - `r08 <r08_release_run.rst>`_ B0 on the release run's route, ECO with far clock sinks moved
-     - final, GDS, views
-     - -0.2 (flow)
+     - final, GDS, views, full sign-off (FAIL: routing, slack, electrical)
+     - -0.2 (flow), -0.16 (sign-off)
      - -0.2
      - +6.8 (flow)
      - none (no congested cells)
