@@ -48,7 +48,9 @@ After B0's ECO step was added (f7f8f51), A0's ECO stage has a new stamp. It
 was run again on this run's A0 route in a clone at dd66ee5 with
 ``FAR_SINKS`` at 0: the final netlist, LEF and the three Liberty files have
 the same checksums as above, the SPEF is the same below its dated header, and
-the flow's final slack is again +14.9 and +0.7 ps.
+the flow's final slack is again +14.9 and +0.7 ps. On that build, ``signoff run
+signoff/icc.toml -j 6 --release`` at 796b849 gave SIGNOFF PASS again (30
+checks, record compared).
 
 Stage times in this run (8 threads): global placement 389 s, clock tree 159 s,
 global route 1,364 s, detailed route 3,149 s, ECO 1,411 s, sign-off (-j 6)

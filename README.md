@@ -18,7 +18,9 @@ A0's figures come from run r08 at commit e478f27: `make -j 2 signoff
 SIGNOFF_ARGS=--release` from a fresh clone with an empty build, which gave
 SIGNOFF PASS with `--release` and passed the project's own checks on the same
 layout. They equal r07's figures, and the netlists and Liberty files are
-byte-identical. B0's figures come from its best final layout, attempt 3 in
+byte-identical. A0's ECO, run again on that route at dd66ee5 after B0's ECO
+step was added, gave the same views, and `--release` on it at 796b849 passed
+too. B0's figures come from its best final layout, attempt 3 in
 r08 at commit 04a845f, whose sign-off passed every check but one item of the
 clock check. B0 is not signed off (see below), so release 1.0 is not
 declared.
