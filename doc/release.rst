@@ -2,7 +2,23 @@ ICC release 1.0
 ===============
 
 Release 1.0 hands off two variants of ICC in one outline, built in one clone
-of this repository by ``make -j 2 signoff`` (run r09). It is declared at commit 6ca1954, where ``signoff run --release`` gave SIGNOFF PASS for A0 and for B0. Both are flat in ASAP7 at
+of this repository by ``make -j 2 signoff`` (run r09). It was declared at commit 6ca1954, where ``signoff run --release`` gave SIGNOFF PASS for A0 and for B0.
+
+.. warning::
+
+   Release 1.0 rests on r09's build alone, and it does not rebuild. A clean
+   rebuild of 14b85ab (documents only changed since 6ca1954), with an empty
+   ``build/`` and ``make -j 2 signoff SIGNOFF_ARGS=--release`` at 8 threads,
+   stopped after 1 h 55 min in A0's global-route stage: after repair, setup
+   was -32.8 ps at SS (TNS -74.1 ps) and 13 gcells were congested (capacity
+   6, usage 7), eleven of them in one gcell row over the coefficient macro
+   ``u_coef.u_sram_lateral``, where r09's build of the same stage had ended
+   at +19.1 ps with none. Up to the clock tree the two builds agreed in their
+   figures (23,735 cells mirrored, setup +5.2 ps and hold +4.2 ps after the
+   tree), though A0's placement database already differed byte for byte. The
+   design is not signed off until one uninterrupted ``make signoff`` from a
+   clean checkout passes for both variants; ``signoff/pending`` carries the
+   miss under ``release-rebuild``. Both are flat in ASAP7 at
 1.06 GHz with 18 ``fakeram_256x128`` macros, in the frozen L-shaped outline of
 266.49 x 177.66 um, with the same pins and pin order.
 

@@ -14,8 +14,18 @@ term in A0's frozen outline and pins, as a patch set in `eco/b0/`.
 
 ## Targets and results
 
-Release 1.0 is declared at commit 6ca1954: A0 and B0 each gave SIGNOFF PASS
-with `--release` there, in the frozen outline, from one fresh clone (run r09).
+Release 1.0 was declared at commit 6ca1954: A0 and B0 each gave SIGNOFF PASS
+with `--release` there, in the frozen outline, in one clone (run r09). That
+pass rests on r09's build alone. A clean rebuild of 14b85ab (which differs
+from 6ca1954 in documents only), with `build/` empty and
+`make -j 2 signoff SIGNOFF_ARGS=--release` at 8 threads, stopped after
+1 h 55 min in A0's global route: after repair, setup was -32.8 ps (TNS
+-74.1 ps) and 13 gcells were congested (capacity 6, usage 7), eleven of them
+in one gcell row over the coefficient macro `u_coef.u_sram_lateral`. The
+same stage in r09's build had ended at +19.1 ps with none. The design is
+therefore not signed off until one uninterrupted `make signoff` from a clean
+checkout passes for both variants; `signoff/pending` carries the miss as
+`release-rebuild`.
 
 Both variants' figures come from run r09 (runs/r09_release_run.rst), one
 fresh clone with an empty build in which `make -j 2 signoff` built A0 and B0
