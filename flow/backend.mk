@@ -4,9 +4,10 @@ PYTHON_EXE ?= python3
 UPPER_LAYER_ADJUSTMENT ?= 0.25
 # 1 lets the ECO move registers that hang far from their clock leaf (flow/eco_far_sinks.tcl)
 FAR_SINKS ?= 0
-# 1 lets the ECO split nets over the slew limit on the extracted route, repair setup to a wider margin and keep
-# the router off the spots where it left a marker against an obstruction (flow/eco_routed.tcl)
-ROUTED_REPAIR ?= 0
+# 1 lets the ECO split nets over the slew limit on the extracted route, repair setup and hold in passes timed on
+# the extracted wires and keep the router off the notch edges' last track and the spots where it left a marker
+# against an obstruction (flow/eco_routed.tcl). B0 took it first (run r09); A0 takes it from run r10 on.
+ROUTED_REPAIR ?= 1
 VIEWS := $(BUILD)/views
 LAYOUT_PICTURE ?= doc/layout.png
 PICTURE_DATA := $(BUILD)/8_final_pictures.npz
@@ -19,15 +20,15 @@ MODE_SDC := constraints/icc_func.sdc constraints/icc_shift.sdc
 
 # STAGES
 cts: place
-	$(call stage,$(BUILD)/5_cts.odb,$(BUILD)/4_place.odb flow/cts.tcl flow/report_clocks.tcl flow/backend.tcl flow/load.tcl $(ICC_SDC),\
+	$(call stage,$(BUILD)/5_cts.odb,$(BUILD)/4_place.odb flow/cts.tcl flow/mirror.tcl flow/report_clocks.tcl flow/backend.tcl flow/load.tcl $(ICC_SDC),\
 	  $(OPENROAD) flow/cts.tcl)
 
 groute: cts
-	$(call stage,$(BUILD)/6_groute.odb,$(BUILD)/5_cts.odb flow/groute.tcl flow/backend.tcl flow/load.tcl $(ICC_SDC),\
+	$(call stage,$(BUILD)/6_groute.odb,$(BUILD)/5_cts.odb flow/groute.tcl flow/macro_tracks.tcl flow/backend.tcl flow/load.tcl $(ICC_SDC),\
 	  ICC_UPPER_LAYER_ADJUSTMENT=$(UPPER_LAYER_ADJUSTMENT) QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/groute.tcl)
 
 route: groute
-	$(call stage,$(BUILD)/7_route.odb,$(BUILD)/6_groute.odb flow/route.tcl flow/backend.tcl,\
+	$(call stage,$(BUILD)/7_route.odb,$(BUILD)/6_groute.odb flow/route.tcl flow/keepouts.tcl flow/notch.tcl flow/backend.tcl,\
 	  $(OPENROAD) flow/route.tcl)
 
 route-spef: route
@@ -36,7 +37,7 @@ route-spef: route
 
 # Repair on the extracted route: hold buffers that block setup come out, then setup, hold and slew repair.
 eco: route-spef
-	$(call stage,$(BUILD)/7_1_eco.odb,$(BUILD)/7_route.odb $(BUILD)/7_route.spef $(BUILD)/reports/7_route_drc.rpt flow/eco.tcl flow/eco_far_sinks.tcl flow/eco_routed.tcl flow/report_clocks.tcl flow/backend.tcl flow/load.tcl $(ICC_SDC),\
+	$(call stage,$(BUILD)/7_1_eco.odb,$(BUILD)/7_route.odb $(BUILD)/7_route.spef $(BUILD)/reports/7_route_drc.rpt flow/eco.tcl flow/eco_far_sinks.tcl flow/eco_routed.tcl flow/keepouts.tcl flow/notch.tcl flow/report_clocks.tcl flow/backend.tcl flow/load.tcl $(ICC_SDC),\
 	  ICC_FAR_SINKS=$(FAR_SINKS) ICC_ROUTED_REPAIR=$(ROUTED_REPAIR) $(OPENROAD) flow/eco.tcl)
 
 final: eco

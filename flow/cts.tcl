@@ -2,6 +2,8 @@ source [file join [file dirname [info script]] load.tcl]
 
 read_corners
 read_db $build/4_place.odb
+file delete $reports/5_cts_digests.txt
+design_digest 5_cts {01 read_db}
 source [file join [file dirname [info script]] report_clocks.tcl]
 read_constraints $::env(ICC_SDC)
 source [file join [file dirname [info script]] backend.tcl]
@@ -43,6 +45,7 @@ foreach gate $macro_gates {
 # TREE
 clock_tree_synthesis -buf_list BUFx12_ASAP7_75t_L -root_buf BUFx12_ASAP7_75t_L \
   -sink_clustering_enable -repair_clock_nets
+design_digest 5_cts {02 clock_tree_synthesis}
 
 # Each gate goes one level above the leaf buffer of its nearest register, so that the gate's own delay
 # takes the place of the leaf buffer's and the macro is clocked close to the registers.
@@ -75,6 +78,7 @@ foreach gate $macro_gates {
 }
 
 detailed_placement
+design_digest 5_cts {03 detailed_placement}
 estimate_parasitics -placement
 require_clocked "after the tree"
 
@@ -159,14 +163,18 @@ slack_summary $reports/5_cts_slack.txt "after the tree"
 
 # SETUP AT SS
 repair_timing -setup -repair_tns 100 -verbose
+design_digest 5_cts {04 repair_timing -setup}
 slack_summary $reports/5_cts_slack.txt "after setup repair"
 
 # HOLD AT FF
 repair_timing -hold -hold_margin $hold_margin -verbose
+design_digest 5_cts {05 repair_timing -hold}
 slack_summary $reports/5_cts_slack.txt "after hold repair"
 
 detailed_placement
-optimize_mirroring
+design_digest 5_cts {06 detailed_placement}
+mirror_cells 5_cts
+design_digest 5_cts {07 mirror_cells}
 check_placement -verbose
 estimate_parasitics -placement
 slack_summary $reports/5_cts_slack.txt "after legalization"

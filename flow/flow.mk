@@ -28,7 +28,8 @@ OPENROAD = openroad -exit -no_init -threads $(THREADS)
 # A stage runs again only when the content of its inputs or its command changes, so an old build beside a fresh
 # checkout is reused. A checkpoint other than a database or a netlist adds its extension to the log's name, so
 # that 7_route.spef, say, keeps 7_route.log. The stamp beside the checkpoint holds the hash; it is removed before the stage runs, so a
-# failed stage never looks finished. $(1) checkpoint, $(2) inputs, $(3) command.
+# failed stage never looks finished. reports/stage_times.txt takes a line per stage run: its wall time and the first 16 hex digits of
+# the checkpoint's SHA-256 and of its stamp, so that two builds can be compared stage by stage. $(1) checkpoint, $(2) inputs, $(3) command.
 define stage
 	@mkdir -p $(BUILD)/logs $(BUILD)/reports
 	@stamp=$$( { sha256sum $(2) && echo '$(3)'; } | sha256sum | cut -c1-64 ); \
@@ -42,7 +43,7 @@ define stage
 	  if ! $(3) > $$log 2>&1; then tail -n 40 $$log; echo "$(notdir $(1)) failed, see $$log"; exit 1; fi; \
 	  [ -f $(1) ] || { echo "$(notdir $(1)) was not written, see $$log"; exit 1; }; \
 	  seconds=$$(( $$(date +%s) - start )); \
-	  echo "$(notdir $(1)) $$seconds s" | tee -a $(BUILD)/reports/stage_times.txt; \
+	  echo "$(notdir $(1)) $$seconds s sha256 $$(sha256sum $(1) | cut -c1-16) stamp $$(echo $$stamp | cut -c1-16)" | tee -a $(BUILD)/reports/stage_times.txt; \
 	  echo "$$stamp" > $(1).sha256; \
 	fi
 endef
@@ -68,7 +69,7 @@ floorplan: scan
 	  ICC_NETLIST=$(BUILD)/1_1_scan.v $(OPENROAD) $(FLOORPLAN_SCRIPT))
 
 pdn: floorplan
-	$(call stage,$(BUILD)/3_pdn.odb,$(BUILD)/2_floorplan.odb flow/pdn.tcl,\
+	$(call stage,$(BUILD)/3_pdn.odb,$(BUILD)/2_floorplan.odb flow/pdn.tcl flow/notch.tcl,\
 	  $(OPENROAD) flow/pdn.tcl)
 
 global-place: pdn
@@ -80,7 +81,7 @@ scan-stitch: global-place
 	  $(OPENROAD) flow/scan_stitch.tcl)
 
 place: scan-stitch
-	$(call stage,$(BUILD)/4_place.odb,$(BUILD)/4_2_scan.odb flow/place.tcl flow/load.tcl $(ICC_SDC),\
+	$(call stage,$(BUILD)/4_place.odb,$(BUILD)/4_2_scan.odb flow/place.tcl flow/mirror.tcl flow/load.tcl $(ICC_SDC),\
 	  $(OPENROAD) flow/place.tcl)
 
 # CHECKS

@@ -1,5 +1,6 @@
 set kit $::env(KIT)
 set build $::env(ICC_BUILD)
+set flow_dir [file dirname [file normalize [info script]]]
 set reports $build/reports
 file mkdir $reports
 
@@ -87,4 +88,70 @@ proc cell_area {} {
   }
   set dbu [$block getDbUnitsPerMicron]
   return [expr {$area / $dbu / $dbu}]
+}
+
+# optimize_mirroring, run on a copy of the database in a process of its own (flow/mirror.tcl), whose result
+# does not depend on what the stage did before. Its log goes to logs/<tag>_mirror.log.
+proc mirror_cells {tag} {
+  set in $::build/${tag}_premirror.odb
+  set out $::build/${tag}_mirror.txt
+  set log $::build/logs/${tag}_mirror.log
+  file mkdir $::build/logs
+  write_db $in
+  exec env ICC_MIRROR_IN=$in ICC_MIRROR_OUT=$out openroad -exit -no_init -threads 1 $::flow_dir/mirror.tcl > $log 2>@1
+  set block [ord::get_db_block]
+  set handle [open $out]
+  set lines [split [string trim [read $handle]] \n]
+  close $handle
+  set count 0
+  foreach line $lines {
+    if {$line eq ""} continue
+    lassign $line name orient x y
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      error "mirror_cells: $name from $out is not in the design"
+    }
+    $inst setOrient $orient
+    $inst setLocation $x $y
+    incr count
+  }
+  file delete $in
+  puts "mirror_cells $tag: $count cells mirrored in a separate process, see $log"
+  return $count
+}
+
+# Content digest of the design after a step: cells (name, master, origin, orientation, status) and connectivity
+# (each net with its sorted pins), each list sorted by name, so that equal content gives equal digests whatever
+# the order in which cells were made. One line a call goes to reports/<stage>_digests.txt, so that two builds can
+# be compared step by step and the first step whose result differs can be read off.
+proc design_digest {stage label} {
+  set block [ord::get_db_block]
+  set cells {}
+  foreach inst [$block getInsts] {
+    lassign [$inst getLocation] x y
+    lappend cells "[$inst getName] [[$inst getMaster] getName] $x $y [$inst getOrient] [$inst getPlacementStatus]"
+  }
+  set nets {}
+  foreach net [$block getNets] {
+    set pins {}
+    foreach iterm [$net getITerms] {
+      lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+    foreach bterm [$net getBTerms] {
+      lappend pins [$bterm getName]
+    }
+    lappend nets "[$net getName] [lsort $pins]"
+  }
+  set sums {}
+  foreach list [list $cells $nets] {
+    set path $::reports/${stage}_digest.tmp
+    set handle [open $path w]
+    puts $handle [join [lsort $list] \n]
+    close $handle
+    lappend sums [string range [lindex [exec sha256sum $path] 0] 0 15]
+    file delete $path
+  }
+  set handle [open $::reports/${stage}_digests.txt a]
+  puts $handle [format "%-36s cells %6d %s  nets %6d %s" $label [llength $cells] [lindex $sums 0] [llength $nets] [lindex $sums 1]]
+  close $handle
 }

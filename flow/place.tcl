@@ -2,6 +2,8 @@ source [file join [file dirname [info script]] load.tcl]
 
 read_corners
 read_db $build/4_2_scan.odb
+file delete $reports/4_place_digests.txt
+design_digest 4_place {01 read_db}
 read_constraints $::env(ICC_SDC)
 set_dont_use $dont_use
 source $kit/setRC.tcl
@@ -9,8 +11,11 @@ estimate_parasitics -placement
 
 # PORT BUFFERS AND ELECTRICAL REPAIR
 buffer_ports -inputs -outputs -buffer_cell BUFx2_ASAP7_75t_L
+design_digest 4_place {02 buffer_ports -inputs}
 repair_design
+design_digest 4_place {03 repair_design}
 detailed_placement
+design_digest 4_place {04 detailed_placement}
 estimate_parasitics -placement
 
 set slack_before [sta::time_sta_ui [sta::worst_slack_cmd max]]
@@ -19,8 +24,11 @@ set tns_before [sta::time_sta_ui [sta::total_negative_slack_cmd max]]
 # SETUP REPAIR AT SS
 # Repair to 60 ps above zero, which the clock tree's skew will take back. Hold is repaired after the tree.
 repair_timing -setup -setup_margin 60 -repair_tns 100 -verbose
+design_digest 4_place {05 repair_timing -setup}
 detailed_placement
-optimize_mirroring
+design_digest 4_place {06 detailed_placement}
+mirror_cells 4_place
+design_digest 4_place {07 mirror_cells}
 check_placement -verbose
 estimate_parasitics -placement
 
