@@ -27,15 +27,9 @@ export ICC_REFERENCE_ODB := $(A0_BUILD)/2_floorplan.odb
 # M4 to M7, where those layers were 37% used; B0 keeps back 15% there.
 UPPER_LAYER_ADJUSTMENT := 0.15
 # B0's first sign-off found one history register 54 um from its clock leaf, at 65.6 ps of clock-pin slew at TT
-# against 60. B0's ECO moves such registers to a nearer leaf. A0 signed off without that step, and its frozen
-# scripts must rebuild the same database, so A0 keeps FAR_SINKS at 0.
+# against 60. B0's ECO moves such registers to a nearer leaf. A0 has no such register (35.1 ps at TT in r09), so
+# A0 keeps FAR_SINKS at 0.
 FAR_SINKS := 1
-# B0's sign-off on the release run's route found 70 pins of one repair-buffered net at 393 ps of slew at SS,
-# two router markers against the notch obstructions that the ECO's route left in place, and setup 0.16 ps
-# short after the ECO had repaired to 15 ps on estimates. B0's ECO splits such nets, keeps the router off those
-# spots and repairs setup to a wider margin (flow/eco_routed.tcl). A0 keeps ROUTED_REPAIR at 0 for the same
-# reason as FAR_SINKS.
-ROUTED_REPAIR := 1
 export ICC_UTILIZATION_TARGET := $(B0_UTILIZATION_TARGET)
 endif
 

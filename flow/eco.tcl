@@ -112,7 +112,7 @@ puts "eco: removed [llength $removed] hold buffers from failing setup paths: $re
 slack_summary $reports/7_1_eco_slack.txt "hold buffers removed"
 
 # REPAIR
-# Where ICC_ROUTED_REPAIR is 1 (B0), nets still over the slew limit on the extracted route have their loads
+# Where ICC_ROUTED_REPAIR is 1 (the default), nets still over the slew limit on the extracted route have their loads
 # split (see eco_routed.tcl), and setup is repaired to a wider margin.
 set routed_repair $::env(ICC_ROUTED_REPAIR)
 if {$routed_repair} {
@@ -125,17 +125,18 @@ if {$routed_repair} {
 }
 
 # The nets that the round routes again come back with new parasitics, so setup keeps the same margin
-# as hold. Where ICC_ROUTED_REPAIR is 1 (B0), setup is repaired in passes timed on the extracted wires
+# as hold. Where ICC_ROUTED_REPAIR is 1 (the default), setup is repaired in passes timed on the extracted wires
 # (see eco_routed.tcl).
 if {$routed_repair} {
   routed_setup_repair $build/7_route.spef $reports/7_1_eco_slack.txt
 } else {
   repair_timing -setup -setup_margin $hold_margin -repair_tns 100 -verbose
 }
-repair_timing -hold -hold_margin $hold_margin -verbose
 if {$routed_repair} {
+  routed_hold_repair $build/7_route.spef $reports/7_1_eco_slack.txt
   release_split_buffers
-  read_back_wires $build/7_route.spef $reports/7_1_eco_slack.txt "hold repaired, wires read back"
+} else {
+  repair_timing -hold -hold_margin $hold_margin -verbose
 }
 
 # Unchanged cells are locked while the new, resized and moved ones are legalized, so that only those move.
@@ -269,7 +270,7 @@ for {set attempt 1} {1} {incr attempt} {
     puts "eco: $name was left open, it is routed again"
   }
 }
-# Where ICC_ROUTED_REPAIR is 1 (B0), markers that the round leaves get one more pass (see eco_routed.tcl).
+# Where ICC_ROUTED_REPAIR is 1 (the default), markers that the round leaves get one more pass (see eco_routed.tcl).
 if {$routed_repair && [drc_count $reports/7_1_eco_drc.rpt]} {
   set keepouts [concat $keepouts [second_marker_pass $reports/7_1_eco_drc.rpt]]
 }

@@ -1,4 +1,5 @@
-# Repairs that the ECO makes on the routed layout where ICC_ROUTED_REPAIR is 1 (B0). Sourced by eco.tcl.
+# Repairs that the ECO makes on the routed layout where ICC_ROUTED_REPAIR is 1 (both variants by default). Sourced by eco.tcl.
+source [file join [file dirname [info script]] keepouts.tcl]
 
 # SETUP IN PASSES
 # The resizer has no wire estimate on a routed database, so a net on any cell that timing repair changes, a
@@ -18,6 +19,24 @@ proc read_back_wires {spef summary label} {
   }
   read_constraints $::env(ICC_SDC)
   slack_summary $summary $label
+}
+
+# HOLD IN PASSES
+# Hold is repaired the same way: after each pass the extracted wires are read back and the next pass repairs
+# what they show, until the worst hold slack at FF is 10 ps or three passes have run. On A0 a single repair to
+# 15 ps at the macros' write-data pins came back at +0.4 to +0.7 ps after the round's route (runs r06 to r09).
+set routed_hold_target 10
+set routed_hold_passes 3
+
+proc routed_hold_repair {spef summary} {
+  set ff [sta::find_scene ff]
+  for {set pass 1} {$pass <= $::routed_hold_passes} {incr pass} {
+    repair_timing -hold -hold_margin $::hold_margin -verbose
+    read_back_wires $spef $summary "hold pass $pass, wires read back"
+    set worst [sta::time_sta_ui [sta::worst_slack_scene $ff min]]
+    puts [format "eco: hold pass %d, %.1f ps on the extracted wires" $pass $worst]
+    if {$worst >= $::routed_hold_target} break
+  }
 }
 
 proc routed_setup_repair {spef summary} {
@@ -187,128 +206,8 @@ proc release_split_buffers {} {
   }
 }
 
-# KEEP-OUTS AT OBSTRUCTION MARKERS
-# The router can end with a marker between a wire and an obstruction that it does not clear in any later
-# iteration. The ECO routes those nets again; for that round each such marker is covered by an obstruction on
-# its layer, 0.1 um larger on every side, so that the router has to leave the spot, and the covers are removed
-# before the database is written. On its own this did not clear B0's two markers beside the notch, since the
-# router kept the same track; those are the case for the keep-outs along the notch edges below.
-proc marker_keepouts {report} {
-  set block [ord::get_db_block]
-  set tech [[ord::get_db] getTech]
-  set unit [$block getDbUnitsPerMicron]
-  set margin [expr {round(0.1 * $unit)}]
-  set handle [open $report]
-  set text [read $handle]
-  close $handle
-  set keepouts {}
-  set pattern {violation type:[^\n]*\n\s*srcs:([^\n]*)\n\s*bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\) on Layer (\S+)}
-  foreach {match sources x1 y1 x2 y2 layer_name} [regexp -all -inline $pattern $text] {
-    if {![string match *obstruction* $sources]} continue
-    set layer [$tech findLayer $layer_name]
-    if {$layer eq "NULL"} {
-      error "eco: router report names layer $layer_name, which the technology does not have"
-    }
-    lappend keepouts [odb::dbObstruction_create $block $layer \
-      [expr {round($x1 * $unit) - $margin}] [expr {round($y1 * $unit) - $margin}] \
-      [expr {round($x2 * $unit) + $margin}] [expr {round($y2 * $unit) + $margin}]]
-    puts "eco: marker against an obstruction on $layer_name at ($x1, $y1) is kept out for the round"
-  }
-  return $keepouts
-}
-
-# KEEP-OUTS ALONG THE NOTCH EDGES
-# A wire on the last track beside a notch edge is legal along its length, but a via at its end puts a landing
-# on the layer across, and that landing comes within the wide-metal spacing of the obstruction there: the M4
-# landing of an M5 wire 82 nm from the west-facing edge, and the M6 landing of an M7 wire beside the 0.2 um
-# strip that the grid stage lays on M2, M3, M6 and M7 (flow/pdn.tcl). The router left both through all its
-# iterations, also with the marker's own spot kept out, since it then moved the via along the same track.
-# For the round, each layer that runs along a notch edge loses 0.1 um more beside the edge than the grid
-# stage took, so that its last track is not used: M3, M5 and M7 along the west-facing edge, M2, M4 and M6
-# along the south-facing one. M4 and M5, whose LLR pins stand on those edges, keep their pins' layer free,
-# and the layers on either side of a pin's layer (M3 and M5 beside the M4 pins of the west-facing edge, M4 and
-# M6 beside the M5 pins of the south-facing one) stay free within 0.25 um of each pin: the first release run,
-# with the keep-outs running past the pins, ended its ECO route at 25 markers that the router did not clear,
-# since a via onto a pin then landed within the wide-metal spacing of a keep-out.
-# The spans of an edge from low to high left between the given intervals.
-proc edge_spans {low high intervals} {
-  set spans {}
-  set start $low
-  foreach interval [lsort -integer -index 0 $intervals] {
-    lassign $interval from to
-    if {$from > $start} {
-      lappend spans [list $start [expr {min($from, $high)}]]
-    }
-    set start [expr {max($start, $to)}]
-  }
-  if {$start < $high} {
-    lappend spans [list $start $high]
-  }
-  return $spans
-}
-
-proc edge_keepouts {} {
-  set block [ord::get_db_block]
-  set tech [[ord::get_db] getTech]
-  set unit [$block getDbUnitsPerMicron]
-  # The notch's inner corner is the die polygon's one vertex off the bounding box, found as flow/pdn.tcl
-  # finds it; pdn.tcl is a frozen A0 stage, so the lines are not shared.
-  set die [$block getDieArea]
-  set points [[$block getDieAreaPolygon] getPoints]
-  set corner {}
-  for {set index 0} {$index < [$points size]} {incr index} {
-    set point [$points get $index]
-    set x [$point getX]
-    set y [$point getY]
-    if {$x != [$die xMin] && $x != [$die xMax] && $y != [$die yMin] && $y != [$die yMax]} {
-      set corner [list $x $y]
-    }
-  }
-  if {![llength $corner]} {
-    error "eco: the die has no notch corner"
-  }
-  lassign $corner notch_x notch_y
-  set strip [expr {round(0.2 * $unit)}]
-  set extra [expr {round(0.1 * $unit)}]
-  # Pins on the notch edges, as intervals along each edge, widened by 0.25 um.
-  set window [expr {round(0.25 * $unit)}]
-  set west_pins {}
-  set south_pins {}
-  foreach bterm [$block getBTerms] {
-    foreach bpin [$bterm getBPins] {
-      foreach box [$bpin getBoxes] {
-        if {[$box xMax] == $notch_x && [$box yMin] >= $notch_y} {
-          lappend west_pins [list [expr {[$box yMin] - $window}] [expr {[$box yMax] + $window}]]
-        } elseif {[$box yMax] == $notch_y && [$box xMin] >= $notch_x} {
-          lappend south_pins [list [expr {[$box xMin] - $window}] [expr {[$box xMax] + $window}]]
-        }
-      }
-    }
-  }
-  set keepouts {}
-  foreach {layer_name taken pin_side} [list M3 $strip 1 M5 0 1 M7 $strip 0] {
-    set pins [if {$pin_side} {set west_pins} else {list}]
-    foreach span [edge_spans $notch_y [$die yMax] $pins] {
-      lassign $span low high
-      lappend keepouts [odb::dbObstruction_create $block [$tech findLayer $layer_name] \
-        [expr {$notch_x - $taken - $extra}] $low [expr {$notch_x - $taken}] $high]
-    }
-  }
-  foreach {layer_name taken pin_side} [list M2 $strip 0 M4 0 1 M6 $strip 1] {
-    set pins [if {$pin_side} {set south_pins} else {list}]
-    foreach span [edge_spans $notch_x [$die xMax] $pins] {
-      lassign $span low high
-      lappend keepouts [odb::dbObstruction_create $block [$tech findLayer $layer_name] \
-        $low [expr {$notch_y - $taken - $extra}] $high [expr {$notch_y - $taken}]]
-    }
-  }
-  puts "eco: the last track along the notch edges is kept out for the round on M2 to M7, with gaps at\
-    [llength $west_pins] and [llength $south_pins] pins"
-  return $keepouts
-}
-
 # SECOND PASS
-# Markers left after the round's route are kept out as above, their nets lose their wires, and the router runs
+# Markers left after the round's route are kept out (flow/keepouts.tcl), their nets lose their wires, and the router runs
 # once more. The first pass's report is kept beside the second's.
 proc second_marker_pass {report} {
   set block [ord::get_db_block]
@@ -327,11 +226,4 @@ proc second_marker_pass {report} {
   puts "eco: [drc_count $first] markers after the round, [llength $names] nets routed once more"
   detailed_route -output_drc $report -verbose 1
   return $keepouts
-}
-
-proc remove_keepouts {keepouts} {
-  foreach obstruction $keepouts {
-    odb::dbObstruction_destroy $obstruction
-  }
-  puts "eco: [llength $keepouts] marker keep-outs removed"
 }

@@ -45,19 +45,8 @@ pdngen
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set die [$block getDieArea]
-set points [[$block getDieAreaPolygon] getPoints]
-set notch_corner {}
-for {set index 0} {$index < [$points size]} {incr index} {
-  set point [$points get $index]
-  set x [$point getX]
-  set y [$point getY]
-  if {$x != [$die xMin] && $x != [$die xMax] && $y != [$die yMin] && $y != [$die yMax]} {
-    set notch_corner [list $x $y]
-  }
-}
-if {![llength $notch_corner]} {
-  error "the die has no notch corner"
-}
+source [file join [file dirname [info script]] notch.tcl]
+set notch_corner [notch_corner $block]
 lassign $notch_corner notch_x notch_y
 set strip [expr {round(0.2 * $dbu)}]
 foreach layer_name {M2 M3 M6 M7} {

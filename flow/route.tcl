@@ -17,8 +17,12 @@ global_connect
 check_placement -verbose
 
 # DETAILED ROUTE
+# The last track along the notch edges is kept out while the router runs (flow/keepouts.tcl).
+source [file join [file dirname [info script]] keepouts.tcl]
 set_routing_layers -signal M2-M7 -clock M4-M7
+set keepouts [edge_keepouts]
 detailed_route -output_drc $reports/7_route_drc.rpt -verbose 1
+remove_keepouts $keepouts
 
 # ANTENNAS
 # The kit's technology LEF states no antenna rules, so there is nothing to repair. The check is kept so
