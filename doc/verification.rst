@@ -328,3 +328,21 @@ sign-off configuration, so that the faults check repeats it on every full run.
      - run once by hand on the tree's database with one flop's clock pin
        disconnected, which stopped with "1 clock pins have no clock"; not a
        ``[[fault]]`` entry
+   * - room on M6 over the coefficient macros: no gcell over its tracks and
+       at most 5% full (``flow/macro_tracks.tcl``)
+     - inside the global-route stage
+     - run once by hand on r09's A0 global-route database, whose M6 gcells
+       over the pair were 7.6% full; it failed with "7.6% of the M6 gcells
+       over the coefficient macros are full". Not a ``[[fault]]`` entry
+   * - no slew, capacitance or fanout violator left after global route
+     - inside the global-route stage
+     - the stage's count run once by hand on r09's A0 global-route database
+       found 54 slew violators (356.7 ps against 320 ps at worst), on which
+       the stage would stop. Not a ``[[fault]]`` entry
+   * - one stage run twice on one input database gives equal step digests
+       and an equal checkpoint
+     - ``tests/repeat_stage.sh place|cts|groute``
+     - ``optimize_mirroring`` put back into the tree stage's own session, in a
+       scratch copy: on B0's placement of run r10 the two runs differed first
+       after the mirroring step (run by hand; not a ``[[fault]]`` entry). The
+       same command on the committed scripts passed

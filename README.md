@@ -119,7 +119,8 @@ stage's command, so another value rebuilds from the first OpenROAD stage. The
 release run r09 used 8 for both, and CI uses 4 so that both flows fit beside the two
 function runs.
 
-B0 is an ECO on the frozen A0, whose RTL and scripts stay as they are.
+B0 is an ECO on the frozen A0 RTL, which stays as it is; the flow's scripts
+serve both variants, and a change to them rebuilds and signs off both.
 `make b0-src` copies `rtl/`, `tb/` and `tests/` to `build/b0/src` and applies
 every patch in `eco/b0/` in name order, and `eco/b0/design.json` names the
 patched files. The B0 targets run A0's stages again in `build/b0` on that
@@ -131,15 +132,26 @@ pins, macro places and the notch blockage), so the power grid comes out as
 A0's, and the floorplan check fails on any macro that is not where A0 placed
 it. Run one B0 target at a time, because each runs a second make on the same
 stages. B0 keeps back 15% of M4 to M7 from its global router where A0 keeps a
-quarter (`UPPER_LAYER_ADJUSTMENT`), and its ECO moves a register that hangs far
-from its clock leaf to a nearer one (`FAR_SINKS`). B0's ECO also
-(`ROUTED_REPAIR`, `flow/eco_routed.tcl`) splits the loads of nets that are over
-the slew limit on the extracted route, repairs setup in passes that read the
-extracted wires back after each pass, and keeps the router off the last track
-along the notch edges (with gaps at the LLR pins) and off the spots where the
-route left a marker against an obstruction, with one more router pass for
-markers that remain. A0 keeps both switches at 0, so its frozen scripts
-rebuild the same views.
+quarter (`UPPER_LAYER_ADJUSTMENT`), and both keep back at most 15% of M6, the
+only layer that crosses the macros from east to west. The global-route stage
+fails on overflow, on a slew, capacitance or fanout violator, and when more than 5% of
+the M6 gcells over the coefficient macros are full (`flow/macro_tracks.tcl`).
+Both variants' detailed routes keep the last track along the notch edges free,
+with gaps at the LLR pins (`flow/keepouts.tcl`). B0's ECO moves a register
+that hangs far from its clock leaf to a nearer one (`FAR_SINKS`). The ECO of
+both (`ROUTED_REPAIR`, default 1, `flow/eco_routed.tcl`) splits the loads of
+nets that are over the slew limit on the extracted route, repairs setup and
+hold in passes that read the extracted wires back after each pass, and keeps
+the router off the notch edges' last track and off the spots where the route
+left a marker against an obstruction, with one more router pass for markers
+that remain.
+
+The place, tree and global-route stages write a digest of the cells and their
+connections after each step (`build/icc/reports/*_digests.txt`), and
+`build/icc/reports/stage_times.txt` gives each stage's wall time with the
+checksums of its checkpoint and stamp, so that two builds can be compared step
+by step. `tests/repeat_stage.sh place|cts|groute` runs one stage twice on one
+input database and names the first step whose result differs.
 
 ## Tools
 
