@@ -124,6 +124,28 @@ for {set pass 1} {1} {incr pass} {
   global_route -end_incremental -congestion_report_file $congestion -allow_congestion
   design_digest 6_groute [format "%02d repair_design, pass %d" [expr {11 + 3 * $pass - 1}] $pass]
 }
+
+# SECOND ROUND
+# Hold repair, slew repair and legalization after the setup repair can take back more than its margin: B0's
+# tree-stage database of run r10 came out of setup repair at +17.2 ps and out of the first round at -30.8 ps
+# (473 hold buffers, 121 slew buffers, cells moved up to 20 um). Where the first round ends below zero at SS,
+# setup, hold and slew are repaired once more on its route; on that database the second round ended at
+# +17.2 ps setup and +11.8 ps hold with no violator.
+estimate_parasitics -global_routing
+read_constraints $::env(ICC_SDC)
+slack_summary $reports/6_groute_slack.txt "after the first round"
+if {[sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene ss] max]] < 0} {
+  repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
+  repair_timing -hold -hold_margin $hold_margin -verbose
+  repair_design -slew_margin 10 -cap_margin 10
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $congestion -allow_congestion
+  design_digest 6_groute {second round}
+  estimate_parasitics -global_routing
+  set violators [electrical_violators $reports/6_groute_electrical.txt]
+  puts "groute: second round, $violators pins over their slew, capacitance or fanout limits"
+}
 check_placement -verbose
 
 estimate_parasitics -global_routing
