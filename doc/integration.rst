@@ -4,7 +4,8 @@ ICC integration notes
 ICC is delivered as one flat hard block, ``icc``, in ASAP7. It takes the retry
 reads of all eight channel engines on two read streams, hands 4-bit LLRs to the
 soft LDPC decoder, and is set up by firmware over APB. Two variants share the
-outline, pins, port budgets and latencies. Both are built and signed off (run r09). B0 adds
+outline, pins, port budgets and latencies. Both were signed off in run r09 (release 1.0), which did not
+rebuild; in the uninterrupted rebuild r10 A0 signed off and B0 missed setup by 10.7 ps on one endpoint. B0 adds
 a lower-neighbor term to every lane, reads the state below each cell from beat
 bits 127:80 and has eight more registers. Both netlists use the cell name
 ``icc``, so the chip takes one variant at a time.
@@ -216,9 +217,9 @@ its budget.
    * - Variant
      - Static IR drop and run
    * - A0
-     - 2.62% (16.5 mV) at 67.7 mW, runs r07, r08 and r09
+     - 2.65% (16.7 mV) at 67.5 mW, run r10 (2.62% at 67.7 mW in r07 to r09)
    * - B0
-     - 2.65% (16.7 mV) on VDD and 2.44% on VSS at 68.6 mW, run r09
+     - 2.66% (16.7 mV) at 68.7 mW, run r10 (2.65% on VDD and 2.44% on VSS at 68.6 mW in r09)
 
 Registers
 ---------
@@ -488,6 +489,13 @@ Known limits
   output queue                    +81.4 ps    +15.0 ps
   writes into macros              +156.6 ps   +0.7 ps
   ==============================  ==========  ==========
+
+  A0's final timing in run r10 (``build/icc/reports/8_final_path_classes.txt``,
+  the flow's figures): setup worst in coefficient store to lanes (+7.6 ps),
+  then APB bridge (+23.9 ps), history to lanes (+26.5 ps) and stream ports
+  (+33.6 ps); hold worst in the APB bridge (+5.3 ps), then the output queue
+  (+13.6 ps) and writes into macros (+14.9 ps). Sign-off gave +7.6 ps setup
+  and +5.3 ps hold.
 
   B0's final timing (run r09, ``build/b0/reports/8_final_path_classes.txt``,
   worst of each class among the 20 worst endpoints over 120 and 80 reported

@@ -13,14 +13,17 @@ of this repository by ``make -j 2 signoff`` (run r09). It was declared at commit
    was -32.8 ps at SS (TNS -74.1 ps) and 13 gcells were congested (capacity
    6, usage 7), eleven of them in one gcell row over the coefficient macro
    ``u_coef.u_sram_lateral``, where r09's build of the same stage had ended
-   at +19.1 ps with none. Up to the clock tree the two builds agreed in their
-   figures (23,735 cells mirrored, setup +5.2 ps and hold +4.2 ps after the
-   tree), though A0's placement database already differed byte for byte. The
-   design is not signed off until one uninterrupted ``make signoff`` from a
-   clean checkout passes for both variants; ``signoff/pending`` carries the
-   miss under ``release-rebuild``. Both are flat in ASAP7 at
-1.06 GHz with 18 ``fakeram_256x128`` macros, in the frozen L-shaped outline of
-266.49 x 177.66 um, with the same pins and pin order.
+   at +19.1 ps with none.
+
+   Run r10 then rebuilt both variants from a fresh clone of 2a6975d, with
+   the mirroring in a process of its own, 15% of M6 kept back and the
+   notch-edge keep-outs in the first route, in one uninterrupted
+   ``make -j 2 signoff SIGNOFF_ARGS=--record``. A0 passed with ``--record``
+   and with ``--release`` (setup +7.6 ps, hold +5.3 ps). B0 failed setup at
+   SS by 10.7 ps on one endpoint and passed every other check. Release 1.0.1
+   is not declared; the design is not signed off until one uninterrupted
+   ``make signoff`` from a clean checkout passes for both variants.
+   ``signoff/pending`` carries ``release-rebuild`` and B0's setup miss.
 
 Variants
 --------
@@ -73,12 +76,14 @@ then ``--release`` at 6ca1954:
 Open items
 ----------
 
-- The flow does not repeat bit for bit: B0's detailed routes differ between
-  builds, so a rebuilt B0 needs its own sign-off; A0's views have repeated in
-  r07, r08 and r09.
+- The flow does not repeat bit for bit: in r10 two builds of one commit gave
+  equal checkpoints up to the clock tree and equal step digests through
+  global route, but global-route databases that differ in the masters'
+  pin-access data; their detailed routes were not compared.
 - B0's ECO changed during r09 and its first ECO was stopped; the closing
   make found all stages up to date by content (r09).
-- A0's hold at FF at the macros' write-data pins is +0.7 ps.
+- In r10 A0's hold at FF is +5.3 ps (r09: +0.7 ps at the macros' write-data
+  pins); B0 misses setup by 10.7 ps.
 - The macro's Liberty is typical only, so the paths into and out of the
   macros, the power and the IR drop are estimates.
 
@@ -98,7 +103,7 @@ and then ``signoff run`` on ``signoff/icc.toml`` and ``signoff/icc_b0.toml``.
 Sign-off takes ``--record`` and ``--release`` in separate runs.
 B0's stages run with ``B0_THREADS``, and B0's detailed route waits for A0's
 ECO so that the two detailed routes never share the machine's memory. ``THREADS`` and ``B0_THREADS`` are part of every stage's
-command, and the release run r09 used 8 for both. The views of each variant are:
+command, and the release runs r09 and r10 used 8 for both. The views of each variant are:
 
 .. list-table::
    :header-rows: 1
@@ -116,5 +121,5 @@ command, and the release run r09 used 8 for both. The views of each variant are:
      - ``build/icc/views/``
      - ``build/b0/views/``
 
-None of them is committed. The release run record (r09) lists each file with
-its size and SHA-256.
+None of them is committed. The run records (r09, and r10 for A0's rebuild)
+list each file with its size and SHA-256.

@@ -342,7 +342,7 @@ sign-off configuration, so that the faults check repeats it on every full run.
    * - one stage run twice on one input database gives equal step digests
        and an equal checkpoint
      - ``tests/repeat_stage.sh place|cts|groute``
-     - ``optimize_mirroring`` put back into the tree stage's own session, in a
+     - ``optimize_mirroring`` put back into the tree stage's own OpenROAD run, in a
        scratch copy: on B0's placement of run r10 the two runs differed first
        after the mirroring step (run by hand; not a ``[[fault]]`` entry). The
        same command on the committed scripts passed

@@ -130,3 +130,19 @@ with taps, ties and buffers, without fill.
      - none (no congested cells)
      - 0 router markers; DRC deck clean
      - 8,029
+   * - `r10 <r10_release_run.rst>`_ uninterrupted rebuild at 2a6975d, A0
+     - final, GDS, views, full sign-off with ``--record`` and ``--release`` (PASS)
+     - +7.6 (sign-off)
+     - 0
+     - +5.3 (func and shift FF)
+     - none (no congested cells; 2.7% of M6 gcells over the coefficient macros full)
+     - 0 router markers; DRC deck clean
+     - 7,604
+   * - `r10 <r10_release_run.rst>`_ uninterrupted rebuild at 2a6975d, B0
+     - final, GDS, views, full sign-off with ``--record`` (FAIL: slack)
+     - -10.7 (sign-off, one endpoint)
+     - -10.7
+     - +6.1 (func and shift FF)
+     - none (no congested cells; 2.5%)
+     - 0 router markers; DRC deck clean
+     - 8,060

@@ -4,19 +4,19 @@ icc,bench_gapped_codeword_cycles,1062
 icc,bench_solo_codeword_cycles,1024
 icc,bench_traffic_end_ns,12257
 icc,bench_traffic_start_ns,8396
-icc,cell_area_um2,7442.93
+icc,cell_area_um2,7381.88
 icc,core_area_um2,46389.9
 icc,die_area_um2,47344.6
 icc,excepted_endpoints,247
 icc,exceptions,8
-icc,hold_slack_ns,0.00065
+icc,hold_slack_ns,0.005262
 icc,max_delays_ns,0.943
 icc,period_ns,0.943
-icc,power_mw,67.6634
-icc,setup_slack_ns,0.014926
+icc,power_mw,67.5147
+icc,setup_slack_ns,0.007581
 icc,synth_cells,54197
 icc,timed_endpoints,28036
-icc,wire_length_um,518402
+icc,wire_length_um,486644
 icc_b0,bench_codeword_cycles,1024
 icc_b0,bench_gapped_codeword_cycles,1062
 icc_b0,bench_solo_codeword_cycles,1024

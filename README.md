@@ -14,41 +14,42 @@ term in A0's frozen outline and pins, as a patch set in `eco/b0/`.
 
 ## Targets and results
 
-Release 1.0 was declared at commit 6ca1954: A0 and B0 each gave SIGNOFF PASS
-with `--release` there, in the frozen outline, in one clone (run r09). That
-pass rests on r09's build alone. A clean rebuild of 14b85ab (which differs
-from 6ca1954 in documents only), with `build/` empty and
-`make -j 2 signoff SIGNOFF_ARGS=--release` at 8 threads, stopped after
-1 h 55 min in A0's global route: after repair, setup was -32.8 ps (TNS
--74.1 ps) and 13 gcells were congested (capacity 6, usage 7), eleven of them
-in one gcell row over the coefficient macro `u_coef.u_sram_lateral`. The
-same stage in r09's build had ended at +19.1 ps with none. The design is
-therefore not signed off until one uninterrupted `make signoff` from a clean
-checkout passes for both variants; `signoff/pending` carries the miss as
-`release-rebuild`.
+Release 1.0 was declared at commit 6ca1954 from run r09, and it does not
+rebuild: a clean rebuild of 14b85ab (documents only changed since 6ca1954)
+stopped in A0's global route with setup -32.8 ps and 13 congested gcells over
+the coefficient macro `u_coef.u_sram_lateral`, where r09's build of the same
+stage had +19.1 ps and none. The design is not signed off, and
+`signoff/pending` carries the miss as `release-rebuild`.
 
-Both variants' figures come from run r09 (runs/r09_release_run.rst), one
-fresh clone with an empty build in which `make -j 2 signoff` built A0 and B0
-from synthesis to views, ECO stages included. A0's sign-off there passed
-with `--release` at 61d738c; B0's passed with `--record` at 7ce26a6, whose
-rows are committed; the closing `make -j 2 signoff SIGNOFF_ARGS=--release`
-at 6ca1954 found every stage up to date and ran both sign-offs again. A0's
-figures and views equal r07's and r08's.
+Run r10 (runs/r10_release_run.rst) found where builds part (the cell
+mirroring late in the clock-tree stage's OpenROAD run, which now runs in a process
+of its own), gave M6 over the macros room (at most 15% kept back, and the
+global-route stage fails when more than 5% of the M6 gcells over the
+coefficient macros are full), and then rebuilt both variants from a fresh
+clone of commit 2a6975d with `build/` empty in one uninterrupted
+`make -j 2 signoff SIGNOFF_ARGS=--record`. A0 gave SIGNOFF PASS there, with
+`--record` and then with `--release` (30 checks). B0's `--record` sign-off
+failed one item: setup at SS, -10.7 ps on one of 14,585 endpoints (context
+0's history select to lane 9's lateral coefficient); every other check
+passed. Release 1.0.1 is therefore not declared, and `signoff/pending` lists
+B0's miss. A second round of repair in the global-route stage (commit
+7f99670, after the run) takes B0's global route from -30.8 ps to +17.2 ps;
+the next release run has it.
 
-| Target | Specification | A0 (r09) | B0 (r09) |
+| Target | Specification | A0 (r10, 2a6975d) | B0 (r10, 2a6975d) |
 |---|---|---|---|
-| Core clock at SS, setup | 943 ps, 28 ps uncertainty, 5% OCV | +14.9 ps (sign-off, extracted) | +25.7 ps (sign-off, extracted) |
-| Hold at FF | 10 ps uncertainty | +0.7 ps (func and shift) | +5.1 ps (func and shift) |
+| Core clock at SS, setup | 943 ps, 28 ps uncertainty, 5% OCV | +7.6 ps (sign-off, extracted) | **-10.7 ps (sign-off, one endpoint; not met)** |
+| Hold at FF | 10 ps uncertainty | +5.3 ps (func and shift) | +6.1 ps (func and shift) |
 | Throughput | 1,024 cycles a codeword | 1,024 (workload and lone stream) | 1,024 (workload and lone stream) |
-| Cells | about 50,000 (A0), 54,000 (B0) | 49,601 logic, 54,197 synthesized, 61,504 placed | 51,963 logic, 56,033 synthesized, 64,525 placed |
+| Cells | about 50,000 (A0), 54,000 (B0) | 49,601 logic, 54,197 synthesized, 61,219 placed | 51,963 logic, 56,033 synthesized, 64,876 placed |
 | Coupling classes | 8 to 16 | 16 | 8 |
-| Utilization over the L less macros | 52% (A0), about 56% (B0) | 52.9% | 55.4% |
+| Utilization over the L less macros | 52% (A0), about 56% (B0) | 52.5% | 55.6% |
 | Die area | at most 47,345 um2 | 47,344.6 um2 | same outline (frozen check passed) |
-| SLVT share | at most 28% of cells | 10.3% | 10.5% |
-| Port budgets | streams 470 ps, LLR 330 ps, APB 5 ns | met; worst port register 27.3 ps from the mean (window 47.2) | met; 23.0 ps from the mean |
-| Clock-pin slew at TT | at most 60 ps | 35.1 ps | 36.5 ps |
+| SLVT share | at most 28% of cells | 10.3% | 10.8% |
+| Port budgets | streams 470 ps, LLR 330 ps, APB 5 ns | met; worst port register 37.5 ps from the mean (window 47.2) | met; 25.5 ps from the mean |
+| Clock-pin slew at TT | at most 60 ps | 54.3 ps | 45.6 ps |
 | Signals on M1 to M7 | M7 top | M2 to M7 | M2 to M7 |
-| Static IR drop | 3% per rail | 2.62% (16.5 mV) at 67.7 mW | 2.65% (16.7 mV) at 68.6 mW |
+| Static IR drop | 3% per rail | 2.65% (16.7 mV) at 67.5 mW | 2.66% (16.7 mV) at 68.7 mW |
 | DRC, LVS | clean | deck clean, LVS passed, no router marker | deck clean, LVS passed, no router marker |
 | Coverage | 90% lines and branches | 98.7% and 98.6% | 100% and 100% |
 | Mutants | 85% of 30, 70% of 20 in control | 90% and 85% | 86.7% and 85% |
@@ -62,32 +63,34 @@ testbench, the constraints by mode, and the flow from RTL to GDS under make:
 synthesis, scan swap and stitching, floorplan with the notch keep-out, grid,
 placement, clock tree with port registers held near the mean arrival, global
 and detailed route, a scripted ECO on the extracted route, final, GDS, the
-hand-off views and pictures. Both variants sign off in the frozen outline
-(r09): A0 with `--release`, B0 with `--record` and then `--release`
-(both at 6ca1954, release 1.0). The own checks (four-state,
+hand-off views and pictures. In r10's uninterrupted build at 2a6975d A0
+signs off with `--record` and `--release`; B0 passes every check but setup
+(above). Release 1.0 (r09, 6ca1954) signed off both but does not rebuild.
+The own checks (four-state,
 macro activity, scan flush on the final netlist, floorplan, clock window) pass
 and were each seen to fail on a planted input (doc/verification.rst). B0's
 RTL, model and bench patches pass sign-off's function checks in CI. B0's
 closure took three layout attempts (r07, r08) and then an ECO step
-of its own (`flow/eco_far_sinks.tcl`, `flow/eco_routed.tcl`): far clock
-sinks moved to a nearer leaf, slow nets split, setup repaired in passes on
-the extracted wires, and the router kept off the notch edges' last tracks.
+(`flow/eco_far_sinks.tcl`, `flow/eco_routed.tcl`): far clock sinks moved to
+a nearer leaf, slow nets split, setup and hold repaired in passes on the
+extracted wires, and the router kept off the notch edges' last tracks; from
+r10 on A0's ECO takes the same routed repair.
 
 Open:
 
-- The flow does not repeat bit for bit. B0's detailed routes from equal
-  global-route stamps differed between clones (r08), and in r09 A0's clock
-  tree stage mirrored one cell more than in r08; A0's final netlist and views
-  still came out the same. The cause was not found, so each B0 build needs its
-  own sign-off.
-- Release 1.0 was not built by a single uninterrupted make: B0's ECO changed
-  three times during r09, the first B0 ECO was stopped, and the closing make
-  found every stage up to date by content (r09 lists the steps).
-- A0's hold at FF is +0.7 ps, at the macros' write-data pins, where the ECO's
-  reroute takes back what its repair adds (runs/r06_clean_run.rst).
-- The global-route stage does not fail on a slew miss that its repair leaves;
-  B0's ECO repairs such nets on the extracted route.
-- The hand-off views are built by make and listed with checksums in r09, but
+- B0 misses setup at SS by 10.7 ps on one endpoint in r10, so neither
+  variant pair is released from one build; release 1.0.1 waits for a release
+  run with the global route's second round (7f99670).
+- The ECO's route takes back part of what its repair passes read on the wires
+  read back: 18 ps of setup in A0 and 33 ps in B0 in r10. The ECO does not
+  extract its own route.
+- Two builds of one commit give equal checkpoints up to the clock tree and
+  equal step digests through global route, but their global-route databases
+  differ in the masters' pin-access data, and their detailed routes have not
+  been compared (r10).
+- A0's clock-pin slew rose to 54.3 ps (limit 60) and its port skew to 37.5 ps
+  (window 47.2 ps) in r10; the causes were not looked into.
+- The hand-off views are built by make and listed with checksums in r10, but
   no `[[rebuilt]]` entry compares them with committed copies, since the
   requirements keep them out of the repository.
 - The macro's Liberty is typical only, so paths at the macros, power and IR
@@ -116,7 +119,7 @@ own, since sign-off takes the two in separate runs. Stages keep checkpoints in
 changes. `THREADS` (default 8) pins the thread count of each OpenROAD run and
 `B0_THREADS` that of B0's (default `THREADS`). They are part of every
 stage's command, so another value rebuilds from the first OpenROAD stage. The
-release run r09 used 8 for both, and CI uses 4 so that both flows fit beside the two
+release run r10 used 8 for both, and CI uses 4 so that both flows fit beside the two
 function runs.
 
 B0 is an ECO on the frozen A0 RTL, which stays as it is; the flow's scripts
