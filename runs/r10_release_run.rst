@@ -184,8 +184,9 @@ at 01:12:58 ``make -j 2 signoff SIGNOFF_ARGS=--record`` (``THREADS`` and
 pulled into the clone, and no process of the make was stopped or held. The
 commits after 2a6975d change documents and ``tests/`` only. The make was
 started by a wrapper script that would have run both ``--release`` sign-offs
-one after the other once the make ended; so that they could run side by
-side, the wrapper was ended at 03:55, after A0's ``--record`` sign-off, and
+one after the other once the make ended; so that A0's could run while B0
+was still being built, the wrapper was ended at 03:55, after A0's
+``--record`` sign-off, and
 the make process ran on by itself. Each
 ``signoff run --release`` was then started by hand in the same clone with an
 ``--out`` of its own. The make shared the machine with a second clone of the
