@@ -8,10 +8,10 @@ A0_BUILD ?= build/icc
 # B0's stages are A0's, run by a second make in B0's build folder, with A0's build named for the floorplan.
 # B0_THREADS sets B0's thread count apart from A0's.
 B0_THREADS ?= $(THREADS)
-# B0's detailed route waits for A0's ECO. Each needs over 21 GB in detailed routing (A0 on eight threads peaked at
+# B0's detailed route waits for A0's last ECO round. Each needs over 21 GB in detailed routing (A0 on eight threads peaked at
 # 25.4 GB in route and ECO, B0 on six at 21.7 GB in route and 25.6 GB in ECO, runs r07 and the third B0 attempt),
 # so side by side they would need more than a 47 GB machine has. Their earlier stages still run side by side.
-B0_ROUTE_AFTER ?= eco
+B0_ROUTE_AFTER ?= eco-3
 B0_MAKE = $(MAKE) --no-print-directory BUILD=$(B0_BUILD) DESIGN_JSON=$(B0_DESIGN) A0_BUILD=$(BUILD) THREADS=$(B0_THREADS)
 
 # In B0's build folder the floorplan stage starts from A0's floorplan database, and the floorplan check holds the

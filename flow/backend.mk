@@ -40,9 +40,33 @@ eco: route-spef
 	$(call stage,$(BUILD)/7_1_eco.odb,$(BUILD)/7_route.odb $(BUILD)/7_route.spef $(BUILD)/reports/7_route_drc.rpt flow/eco.tcl flow/eco_far_sinks.tcl flow/eco_routed.tcl flow/keepouts.tcl flow/notch.tcl flow/report_clocks.tcl flow/backend.tcl flow/load.tcl $(ICC_SDC),\
 	  ICC_FAR_SINKS=$(FAR_SINKS) ICC_ROUTED_REPAIR=$(ROUTED_REPAIR) $(OPENROAD) flow/eco.tcl)
 
-final: eco
-	$(call stage,$(BUILD)/8_final.odb,$(BUILD)/7_1_eco.odb flow/final.tcl flow/report_clocks.tcl flow/backend.tcl flow/load.tcl $(ICC_SDC),\
-	  ICC_FINAL_INPUT=$(BUILD)/7_1_eco.odb $(OPENROAD) flow/final.tcl)
+# Later rounds: the round before is extracted and timed, and where setup at SS or hold at FF is below zero on
+# it, the ECO runs again from there; otherwise the round passes its input on. The ECO's route gives nets new wires
+# that its passes could not time (runs r10 and r11), and this is where that shows and is repaired.
+ECO_INPUTS := flow/eco.tcl flow/eco_far_sinks.tcl flow/eco_routed.tcl flow/keepouts.tcl flow/notch.tcl flow/report_clocks.tcl flow/backend.tcl flow/load.tcl $(ICC_SDC)
+ECO_ROUND = ICC_FAR_SINKS=$(FAR_SINKS) ICC_ROUTED_REPAIR=$(ROUTED_REPAIR) ICC_ECO_SKIP_MET=1 ICC_ECO_STAGE=$(1) \
+  ICC_ECO_INPUT=$(BUILD)/$(2).odb ICC_ECO_SPEF=$(BUILD)/$(2).spef ICC_ECO_MARKERS=$(BUILD)/reports/$(2)_drc.rpt $(OPENROAD) flow/eco.tcl
+.PHONY: eco-spef eco-2 eco-2-spef eco-3
+
+eco-spef: eco
+	$(call stage,$(BUILD)/7_1_eco.spef,$(BUILD)/7_1_eco.odb flow/extract.tcl flow/load.tcl,\
+	  ICC_EXTRACT_INPUT=$(BUILD)/7_1_eco.odb ICC_EXTRACT_OUTPUT=$(BUILD)/7_1_eco.spef $(OPENROAD) flow/extract.tcl)
+
+eco-2: eco-spef
+	$(call stage,$(BUILD)/7_2_eco.odb,$(BUILD)/7_1_eco.odb $(BUILD)/7_1_eco.spef $(ECO_INPUTS),\
+	  $(call ECO_ROUND,7_2_eco,7_1_eco))
+
+eco-2-spef: eco-2
+	$(call stage,$(BUILD)/7_2_eco.spef,$(BUILD)/7_2_eco.odb flow/extract.tcl flow/load.tcl,\
+	  ICC_EXTRACT_INPUT=$(BUILD)/7_2_eco.odb ICC_EXTRACT_OUTPUT=$(BUILD)/7_2_eco.spef $(OPENROAD) flow/extract.tcl)
+
+eco-3: eco-2-spef
+	$(call stage,$(BUILD)/7_3_eco.odb,$(BUILD)/7_2_eco.odb $(BUILD)/7_2_eco.spef $(ECO_INPUTS),\
+	  $(call ECO_ROUND,7_3_eco,7_2_eco))
+
+final: eco-3
+	$(call stage,$(BUILD)/8_final.odb,$(BUILD)/7_3_eco.odb flow/final.tcl flow/report_clocks.tcl flow/backend.tcl flow/load.tcl $(ICC_SDC),\
+	  ICC_FINAL_INPUT=$(BUILD)/7_3_eco.odb $(OPENROAD) flow/final.tcl)
 
 # The 20 worst setup and hold endpoints of the final timing, grouped by the unit they run between.
 path-classes: final

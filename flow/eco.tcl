@@ -1,7 +1,20 @@
 source [file join [file dirname [info script]] load.tcl]
 
+# ROUNDS
+# The first round (7_1_eco) repairs the first route. Each later round (7_2_eco, 7_3_eco) starts from the round
+# before it and its own extraction; where that extraction already meets setup at SS and hold at FF, the round
+# repairs nothing and passes its input on unchanged (ICC_ECO_SKIP_MET). backend.mk names the files.
+proc eco_setting {name default} {
+  return [expr {[info exists ::env($name)] && $::env($name) ne "" ? $::env($name) : $default}]
+}
+set stage [eco_setting ICC_ECO_STAGE 7_1_eco]
+set eco_input [eco_setting ICC_ECO_INPUT $build/7_route.odb]
+set eco_spef [eco_setting ICC_ECO_SPEF $build/7_route.spef]
+set eco_markers [eco_setting ICC_ECO_MARKERS $reports/7_route_drc.rpt]
+set skip_met [eco_setting ICC_ECO_SKIP_MET 0]
+
 read_corners
-read_db $build/7_route.odb
+read_db $eco_input
 source [file join [file dirname [info script]] backend.tcl]
 source $kit/setRC.tcl
 set_dont_use $dont_use
@@ -12,12 +25,34 @@ set block [ord::get_db_block]
 # slack that sign-off would report. The constraints are read after the parasitics, because the port delays
 # take their reference pin from the mean clock arrival as timed when the SDC is read.
 foreach corner {ss ff} {
-  read_spef -corner $corner $build/7_route.spef
+  read_spef -corner $corner $eco_spef
 }
 set ::clock_tree_built 1
 read_constraints $::env(ICC_SDC)
-file delete $reports/7_1_eco_slack.txt
-slack_summary $reports/7_1_eco_slack.txt "extracted route"
+file delete $reports/${stage}_slack.txt
+slack_summary $reports/${stage}_slack.txt "extracted route"
+
+# A later round whose input meets both at zero or more on its own extraction, which reads as sign-off's
+# (run r10: -10.7 ps at SS in both), passes that input on.
+if {$skip_met} {
+  set setup_worst [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene ss] max]]
+  set hold_worst [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene ff] min]]
+  if {$setup_worst >= 0 && $hold_worst >= 0} {
+    puts [format "eco: %s repairs nothing: setup %.1f ps at SS and hold %.1f ps at FF on the extracted route" \
+      $stage $setup_worst $hold_worst]
+    set handle [open $reports/${stage}_summary.txt w]
+    puts $handle [format "round skipped: setup %.1f ps at SS, hold %.1f ps at FF on %s" $setup_worst $hold_worst \
+      [file tail $eco_spef]]
+    close $handle
+    if {[file exists $eco_markers]} {
+      file copy -force $eco_markers $reports/${stage}_drc.rpt
+    }
+    file copy -force $eco_input $build/$stage.odb
+    exit
+  }
+  puts [format "eco: %s repairs: setup %.1f ps at SS and hold %.1f ps at FF on the extracted route" \
+    $stage $setup_worst $hold_worst]
+}
 
 # CELLS AND CONNECTIONS BEFORE THE ROUND
 remove_fillers
@@ -109,7 +144,7 @@ foreach cell [get_cells hold*] {
   }
 }
 puts "eco: removed [llength $removed] hold buffers from failing setup paths: $removed"
-slack_summary $reports/7_1_eco_slack.txt "hold buffers removed"
+slack_summary $reports/${stage}_slack.txt "hold buffers removed"
 
 # REPAIR
 # Where ICC_ROUTED_REPAIR is 1 (the default), nets still over the slew limit on the extracted route have their loads
@@ -121,19 +156,19 @@ if {$routed_repair} {
 global_route -start_incremental
 repair_design
 if {$routed_repair} {
-  split_slow_nets $reports/7_1_eco_slew.txt
+  split_slow_nets $reports/${stage}_slew.txt
 }
 
 # The nets that the round routes again come back with new parasitics, so setup keeps the same margin
 # as hold. Where ICC_ROUTED_REPAIR is 1 (the default), setup is repaired in passes timed on the extracted wires
 # (see eco_routed.tcl).
 if {$routed_repair} {
-  routed_setup_repair $build/7_route.spef $reports/7_1_eco_slack.txt
+  routed_setup_repair $eco_spef $reports/${stage}_slack.txt
 } else {
   repair_timing -setup -setup_margin $hold_margin -repair_tns 100 -verbose
 }
 if {$routed_repair} {
-  routed_hold_repair $build/7_route.spef $reports/7_1_eco_slack.txt
+  routed_hold_repair $eco_spef $reports/${stage}_slack.txt
   release_split_buffers
 } else {
   repair_timing -hold -hold_margin $hold_margin -verbose
@@ -191,7 +226,7 @@ foreach inst [$block getInsts] {
 puts "eco: $changed cells changed"
 
 # Nets that the first route left with a marker are routed again too.
-set handle [open $reports/7_route_drc.rpt]
+set handle [open $eco_markers]
 foreach {match name} [regexp -all -inline {net:(\S+)} [read $handle]] {
   set net [$block findNet $name]
   if {$net ne "NULL"} {
@@ -206,7 +241,7 @@ dict for {name net} $touched {
   }
 }
 puts "eco: [dict size $touched] nets to route again"
-global_route -end_incremental -congestion_report_file $reports/7_1_eco_congestion.rpt
+global_route -end_incremental -congestion_report_file $reports/${stage}_congestion.rpt
 
 # ROUTE
 # Fill goes back before the router runs, as in the first route.
@@ -220,11 +255,11 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 # the round runs again, at most three times.
 set keepouts {}
 if {$routed_repair} {
-  set keepouts [concat [marker_keepouts $reports/7_route_drc.rpt] [edge_keepouts]]
+  set keepouts [concat [marker_keepouts $eco_markers] [edge_keepouts]]
 }
-set log $build/logs/7_1_eco.log
+set log $build/logs/$stage.log
 for {set attempt 1} {1} {incr attempt} {
-  if {![catch {detailed_route -output_drc $reports/7_1_eco_drc.rpt -verbose 1} message]} break
+  if {![catch {detailed_route -output_drc $reports/${stage}_drc.rpt -verbose 1} message]} break
   flush stdout
   set pins {}
   set open_nets {}
@@ -271,20 +306,20 @@ for {set attempt 1} {1} {incr attempt} {
   }
 }
 # Where ICC_ROUTED_REPAIR is 1 (the default), markers that the round leaves get one more pass (see eco_routed.tcl).
-if {$routed_repair && [drc_count $reports/7_1_eco_drc.rpt]} {
-  set keepouts [concat $keepouts [second_marker_pass $reports/7_1_eco_drc.rpt]]
+if {$routed_repair && [drc_count $reports/${stage}_drc.rpt]} {
+  set keepouts [concat $keepouts [second_marker_pass $reports/${stage}_drc.rpt]]
 }
 if {$routed_repair} {
   remove_keepouts $keepouts
 }
-check_antennas -report_file $reports/7_1_eco_antennas.txt
+check_antennas -report_file $reports/${stage}_antennas.txt
 
 # REPORTS
 # Timing after the round is read from the final stage's extraction.
-cell_summary $reports/7_1_eco_summary.txt
-set handle [open $reports/7_1_eco_summary.txt a]
+cell_summary $reports/${stage}_summary.txt
+set handle [open $reports/${stage}_summary.txt a]
 puts $handle "nets routed again [dict size $touched]"
-puts $handle "router markers [drc_count $reports/7_1_eco_drc.rpt]"
+puts $handle "router markers [drc_count $reports/${stage}_drc.rpt]"
 close $handle
 
-write_db $build/7_1_eco.odb
+write_db $build/$stage.odb

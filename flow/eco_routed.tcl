@@ -9,6 +9,10 @@ source [file join [file dirname [info script]] keepouts.tcl]
 # after each pass the extracted parasitics are read again, which gives every net that still exists its
 # routed wire back, and the next pass repairs what that timing shows, until the worst slack on it is 20 ps
 # or four passes have run. On B0's route the second pass reached +23.7 ps on the extracted wires.
+# The passes only resize cells and swap their threshold. A move that changes a net's pins (a pin swap, a buffer
+# removed or inserted, a gate cloned) leaves that net's extracted wire without the new pin when the wires are
+# read back, and the pin is then timed with no wire at all: in run r10's B0, pin swaps on a 37-load select net
+# hid 74 ps of wire delay to one OAI22 input, the passes read +22.7 ps and sign-off -10.7 ps on that path.
 set routed_setup_margin 25
 set routed_setup_target 20
 set routed_setup_passes 4
@@ -42,7 +46,8 @@ proc routed_hold_repair {spef summary} {
 proc routed_setup_repair {spef summary} {
   set ss [sta::find_scene ss]
   for {set pass 1} {$pass <= $::routed_setup_passes} {incr pass} {
-    repair_timing -setup -setup_margin $::routed_setup_margin -repair_tns 100 -verbose
+    repair_timing -setup -setup_margin $::routed_setup_margin -repair_tns 100 -skip_pin_swap -skip_buffer_removal \
+      -skip_buffering -skip_gate_cloning -verbose
     read_back_wires $spef $summary "setup pass $pass, wires read back"
     set worst [sta::time_sta_ui [sta::worst_slack_scene $ss max]]
     puts [format "eco: setup pass %d, %.1f ps on the extracted wires" $pass $worst]

@@ -7,7 +7,9 @@ read_db $build/6_groute.odb
 set_thread_count $::env(ICC_THREADS)
 
 # An ECO made on an earlier route no longer applies, and the final stage takes one whenever it exists.
-file delete $build/7_1_eco.odb $build/7_1_eco.odb.sha256
+foreach round {7_1_eco 7_2_eco 7_3_eco} {
+  file delete $build/$round.odb $build/$round.odb.sha256
+}
 
 # FILL
 # Every gap in the rows is filled before detailed routing, so the router sees the decap's M1 and the
