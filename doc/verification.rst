@@ -346,3 +346,11 @@ sign-off configuration, so that the faults check repeats it on every full run.
        scratch copy: on B0's placement of run r10 the two runs differed first
        after the mirroring step (run by hand; not a ``[[fault]]`` entry). The
        same command on the committed scripts passed
+   * - ECO rounds 7_2_eco and 7_3_eco: setup at SS and hold at FF on the
+       extraction of the round before, a round repairing where either is
+       below zero
+     - inside the ECO round stages (``flow/eco.tcl`` with
+       ``ICC_ECO_SKIP_MET``)
+     - run once by hand on run r10's ECO databases: on B0's (setup -10.7 ps,
+       sign-off's figure) the round repaired; on A0's (+7.6 ps, +5.3 ps) it
+       passed its input on unchanged. Not a ``[[fault]]`` entry

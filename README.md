@@ -111,7 +111,7 @@ which it installs), `make bench`, `make macro-activity`, `make views` (GDS,
 LEF, Liberty by corner, netlist, SPEF, SDCs, pictures), `make path-classes`,
 `make check-final`, and `make signoff`, which builds A0 and B0 to GDS, runs
 the own checks and then sign-off on each (`make -j 2 signoff` builds the two
-side by side, with B0's detailed route waiting for A0's ECO; `make signoff-a0` does A0 alone). `make` alone builds A0 to GDS
+side by side, with B0's detailed route waiting for A0's last ECO round; `make signoff-a0` does A0 alone). `make` alone builds A0 to GDS
 and the hand-off views. `SIGNOFF_ARGS` reaches both sign-off runs:
 `--record` writes `runs/signoff.csv`, and `--release` must then run on its
 own, since sign-off takes the two in separate runs. Stages keep checkpoints in
@@ -147,7 +147,12 @@ nets that are over the slew limit on the extracted route, repairs setup and
 hold in passes that read the extracted wires back after each pass, and keeps
 the router off the notch edges' last track and off the spots where the route
 left a marker against an obstruction, with one more router pass for markers
-that remain.
+that remain. Its setup passes only resize cells and swap their threshold, so
+that every net keeps the pins of the wire read back for it. Two more ECO
+rounds follow (`7_2_eco.odb`, `7_3_eco.odb`): each extracts the round before
+it, passes that database on unchanged where setup at SS and hold at FF are
+both zero or more on that extraction, and otherwise runs the ECO again from
+it. The final stage takes the last round's database.
 
 The place, tree and global-route stages write a digest of the cells and their
 connections after each step (`build/icc/reports/*_digests.txt`), and
