@@ -51,7 +51,12 @@ def main(top, def_path, gds_path):
     if errors:
         return 1
 
-    final.write(gds_path)
+    # KLayout stamps the library and every cell with the time of writing unless told not to, and two
+    # builds of one layout then differ in those bytes alone.
+    save = db.SaveLayoutOptions()
+    save.format = "GDS2"
+    save.gds2_write_timestamps = False
+    final.write(gds_path, save)
     print(f"wrote {gds_path}: {sum(1 for _ in final.each_cell())} cells")
     return 0
 
