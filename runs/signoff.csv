@@ -22,16 +22,16 @@ icc_b0,bench_gapped_codeword_cycles,1062
 icc_b0,bench_solo_codeword_cycles,1024
 icc_b0,bench_traffic_end_ns,12257
 icc_b0,bench_traffic_start_ns,8396
-icc_b0,cell_area_um2,7806.92
+icc_b0,cell_area_um2,7840.35
 icc_b0,core_area_um2,46389.9
 icc_b0,die_area_um2,47344.6
 icc_b0,excepted_endpoints,247
 icc_b0,exceptions,8
-icc_b0,hold_slack_ns,0.005102
+icc_b0,hold_slack_ns,0.007403
 icc_b0,max_delays_ns,0.943
 icc_b0,period_ns,0.943
-icc_b0,power_mw,68.6415
-icc_b0,setup_slack_ns,0.025707
+icc_b0,power_mw,68.7057
+icc_b0,setup_slack_ns,0.02732
 icc_b0,synth_cells,56033
 icc_b0,timed_endpoints,29380
-icc_b0,wire_length_um,529628
+icc_b0,wire_length_um,535124
