@@ -288,14 +288,17 @@ grid, global placement, scan stitching, placement and clock-tree scripts in
 the frozen outline, next to A0 taken through the same scripts. Unless a row
 says otherwise, a placement figure is setup slack at SS on placement
 parasitics after global placement, before any repair. The B0 layout run
-named in the last column is B0's build in run r10, the first uninterrupted
-rebuild (runs/r10_release_run.rst): utilization over the L less the macros
-55.6% with the frozen check passed, no overflow after global route, port
-registers within 25.5 ps of the mean (window 47.2 ps), setup at SS -10.7 ps
-on one endpoint (history to lane 9's lateral coefficient, so N5's E3 to E4
-product and N3's stream paths are not the worst), hold +6.1 ps. That build did
-not sign off, so the rows that rest on B0's setup stay open until the next
-release run.
+named in the last column is B0's build in run r11, an uninterrupted
+rebuild from a fresh clone of 271df01 (runs/r11_release_run.rst):
+utilization over the L less the macros 55.7% with the frozen check passed,
+no overflow after global route, port registers within 26.4 ps of the mean
+(window 47.2 ps), setup at SS +27.3 ps (history to lane 4's lateral
+coefficient; the worst lane-arithmetic path, N5's E3 to E4 product, at
++33.4 ps, and N3's stream paths not among the 20 worst), hold +7.4 ps, and
+every sign-off check passed except that the slack check failed on the
+pending row of r10's setup miss, which the commit still held. The rows that
+rest on B0's layout are therefore met in r11's build, and B0's release stays
+open until one uninterrupted release run passes.
 
 .. list-table::
    :header-rows: 1

@@ -15,15 +15,20 @@ of this repository by ``make -j 2 signoff`` (run r09). It was declared at commit
    ``u_coef.u_sram_lateral``, where r09's build of the same stage had ended
    at +19.1 ps with none.
 
-   Run r10 then rebuilt both variants from a fresh clone of 2a6975d, with
-   the mirroring in a process of its own, 15% of M6 kept back and the
-   notch-edge keep-outs in the first route, in one uninterrupted
+   Run r10 then rebuilt both variants from a fresh clone of 2a6975d in one
+   uninterrupted make: A0 passed, B0 missed setup at SS by 10.7 ps. Run r11
+   made the ECO's setup passes resize only (pin swaps had left the wires
+   that the ECO read back without the swapped pins) and added two ECO rounds
+   that extract and time the round before, and rebuilt both variants from a
+   fresh clone of 271df01 in one uninterrupted
    ``make -j 2 signoff SIGNOFF_ARGS=--record``. A0 passed with ``--record``
-   and with ``--release`` (setup +7.6 ps, hold +5.3 ps). B0 failed setup at
-   SS by 10.7 ps on one endpoint and passed every other check. Release 1.0.1
-   is not declared; the design is not signed off until one uninterrupted
-   ``make signoff`` from a clean checkout passes for both variants.
-   ``signoff/pending`` carries ``release-rebuild`` and B0's setup miss.
+   and with ``--release``, its layout byte for byte r10's. B0 met every
+   check (setup +27.3 ps, hold +7.4 ps) and failed sign-off on one item: the
+   commit's ``signoff/pending`` still held the row of r10's setup miss, and
+   sign-off fails a row under which nothing fails. The row is removed at
+   a3a1234. Release 1.0.1 is not declared until one uninterrupted
+   ``make signoff`` from a clean checkout passes with ``--release`` for
+   both variants; ``signoff/pending`` carries ``release-rebuild``.
 
 Variants
 --------
@@ -76,14 +81,17 @@ then ``--release`` at 6ca1954:
 Open items
 ----------
 
-- The flow does not repeat bit for bit: in r10 two builds of one commit gave
-  equal checkpoints up to the clock tree and equal step digests through
-  global route, but global-route databases that differ in the masters'
-  pin-access data; their detailed routes were not compared.
+- The flow does not yet repeat bit for bit in every file: two builds of one
+  commit give equal checkpoints up to the clock tree and equal step digests
+  through global route, but global-route databases that differ in the
+  masters' pin-access data. From two such databases A0's detailed route,
+  ECO, final database, DEF and netlist came out equal in r10 and r11. The
+  GDS files differ in KLayout's date fields (none written from 8c463ad on),
+  the SPEF files in their ``*DATE`` line.
 - B0's ECO changed during r09 and its first ECO was stopped; the closing
   make found all stages up to date by content (r09).
-- In r10 A0's hold at FF is +5.3 ps (r09: +0.7 ps at the macros' write-data
-  pins); B0 misses setup by 10.7 ps.
+- In r11 A0's hold at FF is +5.3 ps and setup +7.6 ps (r09: +0.7 ps and
+  +14.9 ps); B0's are +7.4 ps and +27.3 ps.
 - The macro's Liberty is typical only, so the paths into and out of the
   macros, the power and the IR drop are estimates.
 
@@ -102,8 +110,8 @@ to GDS with its ECO, writes the hand-off views, runs the project's own checks
 and then ``signoff run`` on ``signoff/icc.toml`` and ``signoff/icc_b0.toml``.
 Sign-off takes ``--record`` and ``--release`` in separate runs.
 B0's stages run with ``B0_THREADS``, and B0's detailed route waits for A0's
-ECO so that the two detailed routes never share the machine's memory. ``THREADS`` and ``B0_THREADS`` are part of every stage's
-command, and the release runs r09 and r10 used 8 for both. The views of each variant are:
+last ECO round so that the two detailed routes never share the machine's memory. ``THREADS`` and ``B0_THREADS`` are part of every stage's
+command, and the release runs r09, r10 and r11 used 8 for both. The views of each variant are:
 
 .. list-table::
    :header-rows: 1
@@ -122,4 +130,4 @@ command, and the release runs r09 and r10 used 8 for both. The views of each var
      - ``build/b0/views/``
 
 None of them is committed. The run records (r09, and r10 for A0's rebuild)
-list each file with its size and SHA-256.
+list each file with its size and SHA-256; r11 lists both variants' views of 271df01.

@@ -146,3 +146,19 @@ with taps, ties and buffers, without fill.
      - none (no congested cells; 2.5%)
      - 0 router markers; DRC deck clean
      - 8,060
+   * - `r11 <r11_release_run.rst>`_ uninterrupted rebuild at 271df01, A0 (layout equal to r10's)
+     - final, GDS, views, full sign-off with ``--record`` and ``--release`` (PASS)
+     - +7.6 (sign-off)
+     - 0
+     - +5.3 (func and shift FF)
+     - none (no congested cells; 2.7% of M6 gcells over the coefficient macros full)
+     - 0 router markers; DRC deck clean
+     - 7,604
+   * - `r11 <r11_release_run.rst>`_ uninterrupted rebuild at 271df01, B0
+     - final, GDS, views, full sign-off with ``--record`` (FAIL: slack, on the stale pending row only)
+     - +27.3 (sign-off)
+     - 0
+     - +7.4 (func and shift FF)
+     - none (no congested cells; 2.5%)
+     - 0 router markers; DRC deck clean
+     - 8,063

@@ -22,32 +22,42 @@ stage had +19.1 ps and none. The design is not signed off, and
 `signoff/pending` carries the miss as `release-rebuild`.
 
 Run r10 (runs/r10_release_run.rst) found where builds part (the cell
-mirroring late in the clock-tree stage's OpenROAD run, which now runs in a process
-of its own), gave M6 over the macros room (at most 15% kept back, and the
-global-route stage fails when more than 5% of the M6 gcells over the
-coefficient macros are full), and then rebuilt both variants from a fresh
-clone of commit 2a6975d with `build/` empty in one uninterrupted
-`make -j 2 signoff SIGNOFF_ARGS=--record`. A0 gave SIGNOFF PASS there, with
-`--record` and then with `--release` (30 checks). B0's `--record` sign-off
-failed one item: setup at SS, -10.7 ps on one of 14,585 endpoints (context
-0's history select to lane 9's lateral coefficient); every other check
-passed. Release 1.0.1 is therefore not declared, and `signoff/pending` lists
-B0's miss. A second round of repair in the global-route stage (commit
-7f99670, after the run) takes B0's global route from -30.8 ps to +17.2 ps;
-the next release run has it.
+mirroring late in the clock-tree stage's OpenROAD run, which now runs in a
+process of its own) and gave M6 over the macros room (at most 15% kept back,
+and the global-route stage fails when more than 5% of the M6 gcells over the
+coefficient macros are full). From a fresh clone of 2a6975d A0 signed off
+there; B0 missed setup by 10.7 ps on one endpoint.
 
-| Target | Specification | A0 (r10, 2a6975d) | B0 (r10, 2a6975d) |
+Run r11 (runs/r11_release_run.rst) found why: B0's ECO had swapped pins,
+and the extracted wires that it read back ended at the old pins, so the
+swapped ones were timed with no wire (74 ps of wire delay hidden on the
+failing path). The ECO's setup passes now only resize, and two more ECO
+rounds extract the round before and repair where it misses setup or hold.
+Both variants were then rebuilt from a fresh clone of 271df01 in one
+uninterrupted `make -j 2 signoff SIGNOFF_ARGS=--record`. A0's layout came out
+byte for byte as r10's and gave SIGNOFF PASS with `--record` and with
+`--release`. B0 met every check, setup at +27.3 ps, but its sign-off failed
+on one item: `signoff/pending` at 271df01 still held the row for r10's setup
+miss, and sign-off fails a pending row under which nothing fails. The row is
+removed at a3a1234, where B0's `--release` sign-off of r11's build gave
+SIGNOFF PASS (31 passed), run by hand in a clone of a3a1234 on the first
+clone's build rather than by a make from a clean checkout. Release 1.0.1 is
+not declared: no one commit has yet given
+SIGNOFF PASS with `--release` for both variants from one uninterrupted make,
+and `release-rebuild` stays open.
+
+| Target | Specification | A0 (r11, 271df01; equal to r10) | B0 (r11, 271df01) |
 |---|---|---|---|
-| Core clock at SS, setup | 943 ps, 28 ps uncertainty, 5% OCV | +7.6 ps (sign-off, extracted) | **-10.7 ps (sign-off, one endpoint; not met)** |
-| Hold at FF | 10 ps uncertainty | +5.3 ps (func and shift) | +6.1 ps (func and shift) |
+| Core clock at SS, setup | 943 ps, 28 ps uncertainty, 5% OCV | +7.6 ps (sign-off, extracted) | +27.3 ps (sign-off, extracted) |
+| Hold at FF | 10 ps uncertainty | +5.3 ps (func and shift) | +7.4 ps (func and shift) |
 | Throughput | 1,024 cycles a codeword | 1,024 (workload and lone stream) | 1,024 (workload and lone stream) |
-| Cells | about 50,000 (A0), 54,000 (B0) | 49,601 logic, 54,197 synthesized, 61,219 placed | 51,963 logic, 56,033 synthesized, 64,876 placed |
+| Cells | about 50,000 (A0), 54,000 (B0) | 49,601 logic, 54,197 synthesized, 61,219 placed | 51,963 logic, 56,033 synthesized, 64,897 placed |
 | Coupling classes | 8 to 16 | 16 | 8 |
-| Utilization over the L less macros | 52% (A0), about 56% (B0) | 52.5% | 55.6% |
+| Utilization over the L less macros | 52% (A0), about 56% (B0) | 52.5% | 55.7% |
 | Die area | at most 47,345 um2 | 47,344.6 um2 | same outline (frozen check passed) |
-| SLVT share | at most 28% of cells | 10.3% | 10.8% |
-| Port budgets | streams 470 ps, LLR 330 ps, APB 5 ns | met; worst port register 37.5 ps from the mean (window 47.2) | met; 25.5 ps from the mean |
-| Clock-pin slew at TT | at most 60 ps | 54.3 ps | 45.6 ps |
+| SLVT share | at most 28% of cells | 10.3% | 11.0% |
+| Port budgets | streams 470 ps, LLR 330 ps, APB 5 ns | met; worst port register 37.5 ps from the mean (window 47.2) | met; 26.4 ps from the mean |
+| Clock-pin slew at TT | at most 60 ps | 54.3 ps | 41.5 ps |
 | Signals on M1 to M7 | M7 top | M2 to M7 | M2 to M7 |
 | Static IR drop | 3% per rail | 2.65% (16.7 mV) at 67.5 mW | 2.66% (16.7 mV) at 68.7 mW |
 | DRC, LVS | clean | deck clean, LVS passed, no router marker | deck clean, LVS passed, no router marker |
@@ -63,9 +73,10 @@ testbench, the constraints by mode, and the flow from RTL to GDS under make:
 synthesis, scan swap and stitching, floorplan with the notch keep-out, grid,
 placement, clock tree with port registers held near the mean arrival, global
 and detailed route, a scripted ECO on the extracted route, final, GDS, the
-hand-off views and pictures. In r10's uninterrupted build at 2a6975d A0
-signs off with `--record` and `--release`; B0 passes every check but setup
-(above). Release 1.0 (r09, 6ca1954) signed off both but does not rebuild.
+hand-off views and pictures. In r11's uninterrupted build at 271df01 A0
+signs off with `--record` and `--release` (its layout equal to r10's), and
+B0 meets every check but fails sign-off on a stale pending row (above).
+Release 1.0 (r09, 6ca1954) signed off both but does not rebuild.
 The own checks (four-state,
 macro activity, scan flush on the final netlist, floorplan, clock window) pass
 and were each seen to fail on a planted input (doc/verification.rst). B0's
@@ -78,19 +89,26 @@ r10 on A0's ECO takes the same routed repair.
 
 Open:
 
-- B0 misses setup at SS by 10.7 ps on one endpoint in r10, so neither
-  variant pair is released from one build; release 1.0.1 waits for a release
-  run with the global route's second round (7f99670).
-- The ECO's route takes back part of what its repair passes read on the wires
-  read back: 18 ps of setup in A0 and 33 ps in B0 in r10. The ECO does not
-  extract its own route.
+- Release 1.0.1 waits for one uninterrupted `make signoff` at one commit
+  that gives SIGNOFF PASS with `--release` for both variants. r11 (271df01)
+  gave it for A0; B0's sign-off failed only on the pending row of r10's
+  setup miss, which the commit still held.
 - Two builds of one commit give equal checkpoints up to the clock tree and
-  equal step digests through global route, but their global-route databases
-  differ in the masters' pin-access data, and their detailed routes have not
-  been compared (r10).
+  equal step digests through global route; their global-route databases
+  differ in the masters' pin-access data. A0's detailed route, ECO, final
+  database, DEF and netlist came out byte for byte equal in r10 and r11
+  from two such differing databases. B0's second build (r11's second
+  clone) is recorded in r11 as far as it went, and A0's second build of
+  271df01 was not routed.
+- The GDS of r11 and earlier carries KLayout's write time in its date
+  fields; from 8c463ad the flow writes none, and A0's GDS of r10 and r11,
+  written again from their DEFs, are then equal. The SPEF files differ
+  between builds in their `*DATE` line.
 - A0's clock-pin slew rose to 54.3 ps (limit 60) and its port skew to 37.5 ps
-  (window 47.2 ps) in r10; the causes were not looked into.
-- The hand-off views are built by make and listed with checksums in r10, but
+  (window 47.2 ps) in r10, and r11's equal layout has the same; the own
+  report puts the worst clock pin at the lateral coefficient macro
+  (61.6 ps at SS). The causes were not looked into.
+- The hand-off views are built by make and listed with checksums in r10 and r11, but
   no `[[rebuilt]]` entry compares them with committed copies, since the
   requirements keep them out of the repository.
 - The macro's Liberty is typical only, so paths at the macros, power and IR
@@ -119,7 +137,7 @@ own, since sign-off takes the two in separate runs. Stages keep checkpoints in
 changes. `THREADS` (default 8) pins the thread count of each OpenROAD run and
 `B0_THREADS` that of B0's (default `THREADS`). They are part of every
 stage's command, so another value rebuilds from the first OpenROAD stage. The
-release run r10 used 8 for both, and CI uses 4 so that both flows fit beside the two
+release runs r10 and r11 used 8 for both, and CI uses 4 so that both flows fit beside the two
 function runs.
 
 B0 is an ECO on the frozen A0 RTL, which stays as it is; the flow's scripts
