@@ -314,7 +314,7 @@ B0::
     4_place.odb                 88  08849d345b4824be  equal
     5_cts.odb                  147  887c89bda9a7aa5f  equal
     6_groute.odb             1,725  f7f10922fa0e2c28  eb74113f... (step digests equal)
-    7_route.odb              2,630  bec6ab4014d87070  not ended
+    7_route.odb              2,630  bec6ab4014d87070  a0c9cd90... (DEF equal)
     7_1_eco.odb              1,693  d385902296c5dafa  not built
     7_2_eco.odb, 7_3_eco.odb    48, 48  d385902296c5dafa  not built
     8_final.odb                 82  d385902296c5dafa  not built
@@ -343,7 +343,15 @@ detailed route by its own memory guard (5.8 GB left beside two B0 sign-off
 runs), and the make was started again at 10:11 and ended by the guard
 again at 10:17:01. At 10:35, with the sign-off runs over, B0's first
 detailed route alone was started (the ``route`` stage in ``build/b0``,
-8 threads, CPU priority 10, beside a CI run); it had not ended when this record was written. B0's ECO, final
+8 threads, CPU priority 10, beside a CI run): it ended at 11:17 with a ``7_route.odb`` of
+``a0c9cd90...`` against the first clone's ``bec6ab40...``. The two files have
+one size and differ in 102,548 bytes, the first at byte 865,115; every
+figure of the two routes' logs (violations after each step of each
+iteration, wire by layer, 685,801 vias) is equal, and the DEF that OpenROAD
+writes from each database (``read_db``, ``write_def``, run by hand) is byte
+for byte the same (``e6023906...``). The two detailed routes are therefore
+one route; the databases differ outside what the DEF holds, as the
+global-route databases do. B0's ECO, final
 database and GDS were not built in the second clone.
 A0's route was not built in the second clone; A0's first route, ECO and
 final database came out equal in r10 and r11 from global-route databases
@@ -386,8 +394,10 @@ Open items
   whose ``signoff/pending`` holds no row that the build no longer fails;
   ``signoff run --only slack`` with its own ``--out`` on the build shows
   that before the rest runs.
-- A0's second build of one commit was not routed in this run; B0's is
-  recorded above as far as it went.
+- A0's second build of one commit was not routed in this run. B0's second
+  build reached the first detailed route, whose DEF equals the first
+  clone's; its ECO, final database and GDS were not built, so byte-identical
+  final netlists and GDS of two builds of one commit are still not shown.
 - A0's clock-pin slew (54.3 ps at TT, limit 60) and port skew (37.5 ps,
   window 47.2 ps) are r10's; the causes were not looked into.
 - The run was made on an Intel Xeon with AVX-512, not on an AMD machine of
