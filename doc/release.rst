@@ -85,7 +85,8 @@ Open items
   commit give equal checkpoints up to the clock tree and equal step digests
   through global route, but global-route databases that differ in the
   masters' pin-access data. From two such databases A0's detailed route,
-  ECO, final database, DEF and netlist came out equal in r10 and r11. The
+  ECO, final database, DEF and netlist came out equal in r10 and r11, and
+  B0's first detailed route of two builds of 271df01 gave one DEF. The
   GDS files differ in KLayout's date fields (none written from 8c463ad on),
   the SPEF files in their ``*DATE`` line.
 - B0's ECO changed during r09 and its first ECO was stopped; the closing
