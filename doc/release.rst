@@ -86,7 +86,8 @@ Open items
   through global route, but global-route databases that differ in the
   masters' pin-access data. From two such databases A0's detailed route,
   ECO, final database, DEF and netlist came out equal in r10 and r11, and
-  B0's first detailed route of two builds of 271df01 gave one DEF. The
+  two builds of 271df01 gave B0 one final DEF and netlist, and one GDS
+  when written without time stamps (r11, second clone). The
   GDS files differ in KLayout's date fields (none written from 8c463ad on),
   the SPEF files in their ``*DATE`` line.
 - B0's ECO changed during r09 and its first ECO was stopped; the closing

@@ -315,10 +315,10 @@ B0::
     5_cts.odb                  147  887c89bda9a7aa5f  equal
     6_groute.odb             1,725  f7f10922fa0e2c28  eb74113f... (step digests equal)
     7_route.odb              2,630  bec6ab4014d87070  a0c9cd90... (DEF equal)
-    7_1_eco.odb              1,693  d385902296c5dafa  not built
-    7_2_eco.odb, 7_3_eco.odb    48, 48  d385902296c5dafa  not built
-    8_final.odb                 82  d385902296c5dafa  not built
-    8_final.gds                  5  7ae78744e07c123e  not built
+    7_1_eco.odb              1,693  d385902296c5dafa  faa719f8... (DEF equal)
+    7_2_eco.odb, 7_3_eco.odb    48, 48  d385902296c5dafa  faa719f8... (DEF equal)
+    8_final.odb                 82  d385902296c5dafa  faa719f8... (DEF and netlist equal)
+    8_final.gds                  5  7ae78744e07c123e  36a33937... (date fields; equal without)
 
 The whole make took 3 h 47 min (06:04:33 to 09:51:37), of which A0's
 detailed route and ECO took 1 h 26 min and B0's 1 h 12 min, one after the
@@ -351,8 +351,31 @@ iteration, wire by layer, 685,801 vias) is equal, and the DEF that OpenROAD
 writes from each database (``read_db``, ``write_def``, run by hand) is byte
 for byte the same (``e6023906...``). The two detailed routes are therefore
 one route; the databases differ outside what the DEF holds, as the
-global-route databases do. B0's ECO, final
-database and GDS were not built in the second clone.
+global-route databases do.
+
+After the run, the second clone built B0 on from
+that route (``make gds netlist`` in ``build/b0``, 8 threads, CPU priority
+19, from 11:45 to 12:20 on 25 December, beside the next release run's
+first stages). Its ECO rounds logged the same lines as the first clone's
+(every line but the thread and time lines compared): the first round
+resized 29 instances and inserted 164 hold buffers, and the rounds
+7_2_eco and 7_3_eco passed the database on. Its ``7_1_eco.odb`` and
+``8_final.odb`` (``faa719f8...``) differ from the first clone's
+(``d3859022...``) in 100,306 bytes, as the first routes did, while:
+
+- ``8_final.def`` is byte-identical (``130dcacf...``);
+- the final netlist, ``final.v`` and ``views/icc.v``, is byte-identical
+  (``84f82e5f...``);
+- the sign-off-side reports of the final stage (``8_final_slack.txt``,
+  ``8_final_summary.txt``) and of the rounds are byte-identical;
+- ``8_final.spef`` differs in its ``*DATE`` line alone;
+- the GDS files, written at 271df01 with KLayout's time stamps, differ in
+  1,062 bytes; written again from each clone's ``8_final.def`` by the
+  ``flow/gds.py`` of 8c463ad, which writes none, both give one file
+  (90,149,678 bytes, SHA-256 ``1c772380...``).
+
+So two builds of 271df01 give B0 byte-identical final netlists and, without
+time stamps, GDS.
 A0's route was not built in the second clone; A0's first route, ECO and
 final database came out equal in r10 and r11 from global-route databases
 that differ in the same way.
@@ -395,9 +418,8 @@ Open items
   ``signoff run --only slack`` with its own ``--out`` on the build shows
   that before the rest runs.
 - A0's second build of one commit was not routed in this run. B0's second
-  build reached the first detailed route, whose DEF equals the first
-  clone's; its ECO, final database and GDS were not built, so byte-identical
-  final netlists and GDS of two builds of one commit are still not shown.
+  build, completed afterwards, gives the first clone's final netlist and DEF
+  byte for byte, and its GDS when both are written without time stamps.
 - A0's clock-pin slew (54.3 ps at TT, limit 60) and port skew (37.5 ps,
   window 47.2 ps) are r10's; the causes were not looked into.
 - The run was made on an Intel Xeon with AVX-512, not on an AMD machine of

@@ -97,9 +97,10 @@ Open:
   equal step digests through global route; their global-route databases
   differ in the masters' pin-access data. A0's detailed route, ECO, final
   database, DEF and netlist came out byte for byte equal in r10 and r11
-  from two such differing databases, and B0's second build of 271df01 gave
-  a first detailed route whose DEF equals the first build's. B0's second
-  ECO and final database, and A0's second route of 271df01, were not built.
+  from two such differing databases. B0's second build of 271df01 gave the
+  first build's final DEF and netlist byte for byte, and its GDS when both
+  are written without time stamps (runs/r11_release_run.rst). A0's second
+  route of one commit was not built.
 - The GDS of r11 and earlier carries KLayout's write time in its date
   fields; from 8c463ad the flow writes none, and A0's GDS of r10 and r11,
   written again from their DEFs, are then equal. The SPEF files differ
