@@ -288,17 +288,15 @@ grid, global placement, scan stitching, placement and clock-tree scripts in
 the frozen outline, next to A0 taken through the same scripts. Unless a row
 says otherwise, a placement figure is setup slack at SS on placement
 parasitics after global placement, before any repair. The B0 layout run
-named in the last column is B0's build in run r11, an uninterrupted
-rebuild from a fresh clone of 271df01 (runs/r11_release_run.rst):
-utilization over the L less the macros 55.7% with the frozen check passed,
-no overflow after global route, port registers within 26.4 ps of the mean
-(window 47.2 ps), setup at SS +27.3 ps (history to lane 4's lateral
-coefficient; the worst lane-arithmetic path, N5's E3 to E4 product, at
-+33.4 ps, and N3's stream paths not among the 20 worst), hold +7.4 ps, and
-every sign-off check passed except that the slack check failed on the
-pending row of r10's setup miss, which the commit still held. The rows that
-rest on B0's layout are therefore met in r11's build, and B0's release stays
-open until one uninterrupted release run passes.
+named in the last column is B0's build in run r12, the release run of
+1.0.1: an uninterrupted build from a fresh clone of 800c15d
+(runs/r12_release_run.rst), whose layout equals r11's byte for byte in its
+DEF and netlist: utilization over the L less the macros 55.7% with the
+frozen check passed, no overflow after global route, port registers within
+26.4 ps of the mean (window 47.2 ps), setup at SS +27.3 ps (history to lane
+4's lateral coefficient; the worst lane-arithmetic path, N5's E3 to E4
+product, at +33.4 ps, and N3's stream paths not among the 20 worst), hold
++7.4 ps, and SIGNOFF PASS with ``--record`` and with ``--release``.
 
 .. list-table::
    :header-rows: 1

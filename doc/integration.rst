@@ -4,10 +4,9 @@ ICC integration notes
 ICC is delivered as one flat hard block, ``icc``, in ASAP7. It takes the retry
 reads of all eight channel engines on two read streams, hands 4-bit LLRs to the
 soft LDPC decoder, and is set up by firmware over APB. Two variants share the
-outline, pins, port budgets and latencies. Both were signed off in run r09 (release 1.0), which did not
-rebuild. In the uninterrupted rebuild r11 (271df01) A0 signed off, with a layout equal to r10's, and B0 met
-every check (setup +27.3 ps) but failed sign-off on a stale pending row of r10's setup miss, so release 1.0.1
-is not yet declared. B0 adds
+outline, pins, port budgets and latencies. Both are signed off in release 1.0.1 (commit 800c15d, run r12,
+one uninterrupted build from a clean checkout), whose layouts equal run r11's; release 1.0 (run r09) did not
+rebuild and is superseded. B0 adds
 a lower-neighbor term to every lane, reads the state below each cell from beat
 bits 127:80 and has eight more registers. Both netlists use the cell name
 ``icc``, so the chip takes one variant at a time.
@@ -219,9 +218,9 @@ its budget.
    * - Variant
      - Static IR drop and run
    * - A0
-     - 2.65% (16.7 mV) at 67.5 mW, runs r10 and r11 (2.62% at 67.7 mW in r07 to r09)
+     - 2.65% (16.7 mV) at 67.5 mW, runs r10 to r12 (2.62% at 67.7 mW in r07 to r09)
    * - B0
-     - 2.66% (16.7 mV) on VDD and 2.45% on VSS at 68.7 mW, run r11 (2.65% and 2.44% at 68.6 mW in r09)
+     - 2.66% (16.7 mV) on VDD and 2.45% on VSS at 68.7 mW, runs r11 and r12 (2.65% and 2.44% at 68.6 mW in r09)
 
 Registers
 ---------
@@ -492,19 +491,19 @@ Known limits
   writes into macros              +156.6 ps   +0.7 ps
   ==============================  ==========  ==========
 
-  A0's final timing in runs r10 and r11 (equal layouts; ``build/icc/reports/8_final_path_classes.txt``,
+  A0's final timing in runs r10 to r12 (equal layouts; ``build/icc/reports/8_final_path_classes.txt``,
   the flow's figures): setup worst in coefficient store to lanes (+7.6 ps),
   then APB bridge (+23.9 ps), history to lanes (+26.5 ps) and stream ports
   (+33.6 ps); hold worst in the APB bridge (+5.3 ps), then the output queue
   (+13.6 ps) and writes into macros (+14.9 ps). Sign-off gave +7.6 ps setup
   and +5.3 ps hold.
 
-  B0's final timing (run r11, ``build/b0/reports/8_final_path_classes.txt``,
+  B0's final timing (runs r11 and r12, equal layouts, ``build/b0/reports/8_final_path_classes.txt``,
   worst of each class among the 20 worst endpoints over 120 and 80 reported
   paths; a class not among the 20 shows its worst reported path):
 
   ==============================  ==========  ==========
-  Class (B0, run r11)             setup SS    hold FF
+  Class (B0, r11 and r12)         setup SS    hold FF
   ==============================  ==========  ==========
   history to lanes                +27.3 ps
   lane arithmetic                 +33.4 ps    +13.6 ps
@@ -521,8 +520,9 @@ Known limits
   synthesizes to 52,545 logic cells and 6,600.8 um² of cells, 5.1% more cell
   area than A0, and scaled by cell area the plan estimates about 55.6% in the
   frozen outline until B0 is placed and routed (ICC design plan, section B0,
-  Size). B0's released layout (run r09) has 8,029 um² of cells, 55.4%, and
-  signs off with setup +25.7 ps at SS and hold +5.1 ps at FF; r11's layout
-  has 55.7%, setup +27.3 ps and hold +7.4 ps. B0's final floorplan check
+  Size). B0's layout of release 1.0 (run r09) had 8,029 um² of cells, 55.4%,
+  and signed off with setup +25.7 ps at SS and hold +5.1 ps at FF; release
+  1.0.1's layout (r11 and r12) has 8,063 um², 55.7%, setup +27.3 ps and
+  hold +7.4 ps. B0's final floorplan check
   (``make b0-check-final``) fails when utilization lies more than one point
   from 56%.

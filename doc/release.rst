@@ -1,34 +1,27 @@
-ICC release 1.0
-===============
+ICC release 1.0.1
+=================
 
-Release 1.0 hands off two variants of ICC in one outline, built in one clone
-of this repository by ``make -j 2 signoff`` (run r09). It was declared at commit 6ca1954, where ``signoff run --release`` gave SIGNOFF PASS for A0 and for B0.
+Release 1.0.1 hands off two variants of ICC in one outline, A0 and B0, at
+commit 800c15d. It rests on run r12: a fresh clone of 800c15d with an empty
+``build/`` ran one uninterrupted ``make -j 2 signoff SIGNOFF_ARGS=--record``
+(``THREADS`` and ``B0_THREADS`` 8), in which sign-off gave SIGNOFF PASS for
+A0 (29 passed) and B0 (30 passed), and ``signoff run --release`` on that
+build then gave SIGNOFF PASS for A0 (30 passed) and B0 (31 passed). Nothing
+was pulled into the clone, and no stage was stopped, held or built outside
+the make.
 
-.. warning::
+Both layouts are those of run r11 (271df01), whose stage inputs equal
+800c15d's but for the GDS writer: the same final DEF and netlist, byte for
+byte, and the same GDS once both are written without time stamps.
 
-   Release 1.0 rests on r09's build alone, and it does not rebuild. A clean
-   rebuild of 14b85ab (documents only changed since 6ca1954), with an empty
-   ``build/`` and ``make -j 2 signoff SIGNOFF_ARGS=--release`` at 8 threads,
-   stopped after 1 h 55 min in A0's global-route stage: after repair, setup
-   was -32.8 ps at SS (TNS -74.1 ps) and 13 gcells were congested (capacity
-   6, usage 7), eleven of them in one gcell row over the coefficient macro
-   ``u_coef.u_sram_lateral``, where r09's build of the same stage had ended
-   at +19.1 ps with none.
-
-   Run r10 then rebuilt both variants from a fresh clone of 2a6975d in one
-   uninterrupted make: A0 passed, B0 missed setup at SS by 10.7 ps. Run r11
-   made the ECO's setup passes resize only (pin swaps had left the wires
-   that the ECO read back without the swapped pins) and added two ECO rounds
-   that extract and time the round before, and rebuilt both variants from a
-   fresh clone of 271df01 in one uninterrupted
-   ``make -j 2 signoff SIGNOFF_ARGS=--record``. A0 passed with ``--record``
-   and with ``--release``, its layout byte for byte r10's. B0 met every
-   check (setup +27.3 ps, hold +7.4 ps) and failed sign-off on one item: the
-   commit's ``signoff/pending`` still held the row of r10's setup miss, and
-   sign-off fails a row under which nothing fails. The row is removed at
-   a3a1234. Release 1.0.1 is not declared until one uninterrupted
-   ``make signoff`` from a clean checkout passes with ``--release`` for
-   both variants; ``signoff/pending`` carries ``release-rebuild``.
+Release 1.0 (commit 6ca1954, run r09) is superseded: it rested on one build
+put together at three commits, and a clean rebuild of it stopped in A0's
+global route (setup -32.8 ps and 13 congested gcells over the coefficient
+macro ``u_coef.u_sram_lateral``). Runs r10 and r11 found and removed the
+causes (the tree stage's cell mirroring in a process of its own, room for
+M6 over the macros with the global-route stage holding it, and an ECO whose
+setup passes keep every pin of the wires that they read back, with rounds
+that extract and repair again).
 
 Variants
 --------
@@ -54,26 +47,24 @@ Variants
 Figures
 -------
 
-Both from run r09 (a fresh clone with an empty build; the steps and commits
-are listed in the run record).
+From run r12 (runs/r12_release_run.rst), sign-off's figures.
 
-A0, sign-off with ``--release`` passed at 61d738c and again at 6ca1954; the
-figures, netlists and views equal r07's and r08's:
+A0:
 
-- setup +14.9 ps at SS, hold +0.7 ps at FF, in func and shift
-- port skew 27.3 ps against the 47.2-ps window, clock-pin slew 35.1 ps at TT
-- 67.7 mW, static IR drop 2.62% (16.5 mV) from the chip grid's feed points
-- 61,504 placed cells, 52.9% utilization, SLVT 10.3%, die 47,344.6 um²
+- setup +7.6 ps at SS, hold +5.3 ps at FF, in func and shift
+- port skew 37.5 ps against the 47.2-ps window, clock-pin slew 54.3 ps at TT
+- 67.5 mW, static IR drop 2.65% (16.7 mV) from the chip grid's feed points
+- 61,219 placed cells, 52.5% utilization, SLVT 10.3%, die 47,344.6 um²
 - no router marker, DRC deck clean, LVS passed
-- coverage 98.7% of lines and 98.6% of branches, mutants 90% and 85%
+- coverage 98.7% of lines and 98.6% of branches, mutants 90% and 85%,
+  1,024 cycles a codeword
 
-B0, sign-off with ``--record`` passed at 7ce26a6 (rows committed at 6ca1954),
-then ``--release`` at 6ca1954:
+B0:
 
-- setup +25.7 ps at SS, hold +5.1 ps at FF, in func and shift
-- port skew 23.0 ps against the 47.2-ps window, clock-pin slew 36.5 ps at TT
-- 68.6 mW, static IR drop 2.65% (16.7 mV)
-- 64,525 placed cells, 55.4% utilization, SLVT 10.5%, in A0's outline and
+- setup +27.3 ps at SS, hold +7.4 ps at FF, in func and shift
+- port skew 26.4 ps against the 47.2-ps window, clock-pin slew 41.5 ps at TT
+- 68.7 mW, static IR drop 2.66% (16.7 mV)
+- 64,897 placed cells, 55.7% utilization, SLVT 11.0%, in A0's outline and
   pins (frozen check: no change)
 - no router marker, DRC deck clean, LVS passed
 - coverage 100% and 100%, mutants 86.7% and 85%, 1,024 cycles a codeword
@@ -81,19 +72,18 @@ then ``--release`` at 6ca1954:
 Open items
 ----------
 
-- The flow does not yet repeat bit for bit in every file: two builds of one
-  commit give equal checkpoints up to the clock tree and equal step digests
-  through global route, but global-route databases that differ in the
-  masters' pin-access data. From two such databases A0's detailed route,
-  ECO, final database, DEF and netlist came out equal in r10 and r11, and
-  two builds of 271df01 gave B0 one final DEF and netlist, and one GDS
-  when written without time stamps (r11, second clone). The
-  GDS files differ in KLayout's date fields (none written from 8c463ad on),
-  the SPEF files in their ``*DATE`` line.
-- B0's ECO changed during r09 and its first ECO was stopped; the closing
-  make found all stages up to date by content (r09).
-- In r11 A0's hold at FF is +5.3 ps and setup +7.6 ps (r09: +0.7 ps and
-  +14.9 ps); B0's are +7.4 ps and +27.3 ps.
+- The flow gives one layout but not one file at every stage: from global
+  route on, two builds' databases differ in bytes (r10 traced the first to
+  the masters' pin-access data), while their logs, reports, DEF and
+  netlists agree. A0's final DEF and netlist are one file in r10, r11 and
+  r12, B0's in both clones of r11 and in r12. The SPEF files differ between
+  builds in their ``*DATE`` line.
+- A0's clock-pin slew (54.3 ps at TT, limit 60) and port skew (37.5 ps,
+  window 47.2 ps) have the least margin of its figures. r12's record reads
+  their cause in the clock tree's last level before the leaves; nothing was
+  changed for it.
+- The release runs r10 to r12 were made on an Intel Xeon with AVX-512; no
+  stage after the tree was compared with an AMD machine.
 - The macro's Liberty is typical only, so the paths into and out of the
   macros, the power and the IR drop are estimates.
 
@@ -113,7 +103,7 @@ and then ``signoff run`` on ``signoff/icc.toml`` and ``signoff/icc_b0.toml``.
 Sign-off takes ``--record`` and ``--release`` in separate runs.
 B0's stages run with ``B0_THREADS``, and B0's detailed route waits for A0's
 last ECO round so that the two detailed routes never share the machine's memory. ``THREADS`` and ``B0_THREADS`` are part of every stage's
-command, and the release runs r09, r10 and r11 used 8 for both. The views of each variant are:
+command, and the release runs r09 to r12 used 8 for both. The views of each variant are:
 
 .. list-table::
    :header-rows: 1
@@ -131,5 +121,6 @@ command, and the release runs r09, r10 and r11 used 8 for both. The views of eac
      - ``build/icc/views/``
      - ``build/b0/views/``
 
-None of them is committed. The run records (r09, and r10 for A0's rebuild)
-list each file with its size and SHA-256; r11 lists both variants' views of 271df01.
+None of them is committed. The run records list each file with its size and
+SHA-256: r12 those of release 1.0.1, r11 both variants' of 271df01, r09 and
+r10 earlier ones.

@@ -162,3 +162,19 @@ with taps, ties and buffers, without fill.
      - none (no congested cells; 2.5%)
      - 0 router markers; DRC deck clean
      - 8,063
+   * - `r12 <r12_release_run.rst>`_ release 1.0.1 at 800c15d, A0 (layout equal to r10's and r11's)
+     - final, GDS, views, full sign-off with ``--record`` and ``--release`` (PASS)
+     - +7.6 (sign-off)
+     - 0
+     - +5.3 (func and shift FF)
+     - none (no congested cells; 2.7%)
+     - 0 router markers; DRC deck clean
+     - 7,604
+   * - `r12 <r12_release_run.rst>`_ release 1.0.1 at 800c15d, B0 (layout equal to r11's)
+     - final, GDS, views, full sign-off with ``--record`` and ``--release`` (PASS)
+     - +27.3 (sign-off)
+     - 0
+     - +7.4 (func and shift FF)
+     - none (no congested cells; 2.5%)
+     - 0 router markers; DRC deck clean
+     - 8,063

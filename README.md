@@ -10,43 +10,36 @@ rows. The block is flat in ASAP7 at 1.06 GHz, with APB on its own 100 MHz
 clock. Variant A0 is the design as first specified; B0 adds a lower-neighbor
 term in A0's frozen outline and pins, as a patch set in `eco/b0/`.
 
-![A0's final layout, cells coloured by unit (run r07), drawn by `make unit-picture`](doc/units.png)
+![A0's final layout of release 1.0.1, cells coloured by unit (run r10; r11 and r12 give the same file), drawn by `make unit-picture`](runs/pictures/r10_a0_units.png)
 
 ## Targets and results
 
-Release 1.0 was declared at commit 6ca1954 from run r09, and it does not
-rebuild: a clean rebuild of 14b85ab (documents only changed since 6ca1954)
-stopped in A0's global route with setup -32.8 ps and 13 congested gcells over
-the coefficient macro `u_coef.u_sram_lateral`, where r09's build of the same
-stage had +19.1 ps and none. The design is not signed off, and
-`signoff/pending` carries the miss as `release-rebuild`.
+Release 1.0.1 is declared at commit 800c15d, from run r12
+(runs/r12_release_run.rst): a fresh clone with an empty `build/` ran one
+uninterrupted `make -j 2 signoff SIGNOFF_ARGS=--record`, in which A0 and B0
+each gave SIGNOFF PASS, and then `signoff run --release` on that build gave
+SIGNOFF PASS for A0 (30 passed) and for B0 (31 passed). Both layouts are
+byte for byte those of run r11 (271df01): the same final DEF and netlist,
+and the same GDS once both are written without time stamps. The table
+gives r12's sign-off figures.
 
-Run r10 (runs/r10_release_run.rst) found where builds part (the cell
-mirroring late in the clock-tree stage's OpenROAD run, which now runs in a
-process of its own) and gave M6 over the macros room (at most 15% kept back,
-and the global-route stage fails when more than 5% of the M6 gcells over the
-coefficient macros are full). From a fresh clone of 2a6975d A0 signed off
-there; B0 missed setup by 10.7 ps on one endpoint.
+Release 1.0 (commit 6ca1954, run r09) rested on one build put together at
+three commits, and a clean rebuild of it stopped in A0's global route with
+setup -32.8 ps and 13 congested gcells over the coefficient macro
+`u_coef.u_sram_lateral`. Run r10 (runs/r10_release_run.rst) found where
+builds parted (the cell mirroring late in the clock-tree stage's OpenROAD
+run, which now runs in a process of its own) and gave M6 over the macros
+room (at most 15% kept back, and the global-route stage fails when more than
+5% of the M6 gcells over the coefficient macros are full); A0 signed off
+there, and B0 missed setup by 10.7 ps. Run r11 (runs/r11_release_run.rst)
+found that B0's ECO had swapped pins while the wires that it read back
+ended at the old pins, hiding 74 ps of wire; the ECO's setup passes now
+only resize, and two more ECO rounds extract the round before and repair
+where it misses setup or hold. In r11 both variants met every check, and
+B0's sign-off failed only on a stale row of `signoff/pending`, removed
+before r12.
 
-Run r11 (runs/r11_release_run.rst) found why: B0's ECO had swapped pins,
-and the extracted wires that it read back ended at the old pins, so the
-swapped ones were timed with no wire (74 ps of wire delay hidden on the
-failing path). The ECO's setup passes now only resize, and two more ECO
-rounds extract the round before and repair where it misses setup or hold.
-Both variants were then rebuilt from a fresh clone of 271df01 in one
-uninterrupted `make -j 2 signoff SIGNOFF_ARGS=--record`. A0's layout came out
-byte for byte as r10's and gave SIGNOFF PASS with `--record` and with
-`--release`. B0 met every check, setup at +27.3 ps, but its sign-off failed
-on one item: `signoff/pending` at 271df01 still held the row for r10's setup
-miss, and sign-off fails a pending row under which nothing fails. The row is
-removed at a3a1234, where B0's `--release` sign-off of r11's build gave
-SIGNOFF PASS (31 passed), run by hand in a clone of a3a1234 on the first
-clone's build rather than by a make from a clean checkout. Release 1.0.1 is
-not declared: no one commit has yet given
-SIGNOFF PASS with `--release` for both variants from one uninterrupted make,
-and `release-rebuild` stays open.
-
-| Target | Specification | A0 (r11, 271df01; equal to r10) | B0 (r11, 271df01) |
+| Target | Specification | A0 (r12, 800c15d; equal to r10 and r11) | B0 (r12, 800c15d; equal to r11) |
 |---|---|---|---|
 | Core clock at SS, setup | 943 ps, 28 ps uncertainty, 5% OCV | +7.6 ps (sign-off, extracted) | +27.3 ps (sign-off, extracted) |
 | Hold at FF | 10 ps uncertainty | +5.3 ps (func and shift) | +7.4 ps (func and shift) |
@@ -73,10 +66,9 @@ testbench, the constraints by mode, and the flow from RTL to GDS under make:
 synthesis, scan swap and stitching, floorplan with the notch keep-out, grid,
 placement, clock tree with port registers held near the mean arrival, global
 and detailed route, a scripted ECO on the extracted route, final, GDS, the
-hand-off views and pictures. In r11's uninterrupted build at 271df01 A0
-signs off with `--record` and `--release` (its layout equal to r10's), and
-B0 meets every check but fails sign-off on a stale pending row (above).
-Release 1.0 (r09, 6ca1954) signed off both but does not rebuild.
+hand-off views and pictures, and release 1.0.1: A0 and B0 signed off with
+`--release` on one uninterrupted build of 800c15d from a clean checkout
+(r12). Release 1.0 (r09, 6ca1954) signed off both but did not rebuild.
 The own checks (four-state,
 macro activity, scan flush on the final netlist, floorplan, clock window) pass
 and were each seen to fail on a planted input (doc/verification.rst). B0's
@@ -89,27 +81,28 @@ r10 on A0's ECO takes the same routed repair.
 
 Open:
 
-- Release 1.0.1 waits for one uninterrupted `make signoff` at one commit
-  that gives SIGNOFF PASS with `--release` for both variants. r11 (271df01)
-  gave it for A0; B0's sign-off failed only on the pending row of r10's
-  setup miss, which the commit still held.
-- Two builds of one commit give equal checkpoints up to the clock tree and
-  equal step digests through global route; their global-route databases
-  differ in the masters' pin-access data. A0's detailed route, ECO, final
-  database, DEF and netlist came out byte for byte equal in r10 and r11
-  from two such differing databases. B0's second build of 271df01 gave the
-  first build's final DEF and netlist byte for byte, and its GDS when both
-  are written without time stamps (runs/r11_release_run.rst). A0's second
-  route of one commit was not built.
+- The flow gives one layout, but not one file at every stage. Two clones of
+  one commit give byte-identical checkpoints up to the clock tree and equal
+  step digests through global route. From global route on their databases
+  differ in bytes (r10 traced the first difference to the masters'
+  pin-access data), while the logs, reports, DEF and netlists agree:
+  A0's final DEF and netlist are one file in r10, r11 and r12, and B0's in
+  both clones of r11 and in r12. The second clone of 800c15d matched the
+  first through global route for both variants; its A0 first route gave the first clone's route log, and its A0 ECO had not ended at this commit; B0 was not
+  routed there. Which bytes differ, and why, was not traced further.
 - The GDS of r11 and earlier carries KLayout's write time in its date
-  fields; from 8c463ad the flow writes none, and A0's GDS of r10 and r11,
-  written again from their DEFs, are then equal. The SPEF files differ
-  between builds in their `*DATE` line.
-- A0's clock-pin slew rose to 54.3 ps (limit 60) and its port skew to 37.5 ps
-  (window 47.2 ps) in r10, and r11's equal layout has the same; the own
-  report puts the worst clock pin at the lateral coefficient macro
-  (61.6 ps at SS). The causes were not looked into.
-- The hand-off views are built by make and listed with checksums in r10 and r11, but
+  fields; from 8c463ad the flow writes none, and the GDS of all builds of
+  each variant are then one file. The SPEF files differ between builds in
+  their `*DATE` line.
+- A0's clock-pin slew (54.3 ps at TT, limit 60) and port skew (37.5 ps,
+  window 47.2 ps) stand as in r10. Read in r12: the worst pins hang below
+  the clock tree's last level before the leaves, whose buffers stand up to
+  79 um from the loads they drive (113 to 123 ps of slew at SS at the
+  macro clock gates' inputs). Nothing was changed for it.
+- The release runs r10 to r12 were made on one machine, an Intel Xeon
+  with AVX-512; no stage after the tree was compared with an AMD machine
+  of the project's kind.
+- The hand-off views are built by make and listed with checksums in r10, r11 and r12, but
   no `[[rebuilt]]` entry compares them with committed copies, since the
   requirements keep them out of the repository.
 - The macro's Liberty is typical only, so paths at the macros, power and IR
@@ -138,7 +131,7 @@ own, since sign-off takes the two in separate runs. Stages keep checkpoints in
 changes. `THREADS` (default 8) pins the thread count of each OpenROAD run and
 `B0_THREADS` that of B0's (default `THREADS`). They are part of every
 stage's command, so another value rebuilds from the first OpenROAD stage. The
-release runs r10 and r11 used 8 for both, and CI uses 4 so that both flows fit beside the two
+release runs r10, r11 and r12 used 8 for both, and CI uses 4 so that both flows fit beside the two
 function runs.
 
 B0 is an ECO on the frozen A0 RTL, which stays as it is; the flow's scripts
