@@ -12,7 +12,10 @@ the make.
 
 Both layouts are those of run r11 (271df01), whose stage inputs equal
 800c15d's but for the GDS writer: the same final DEF and netlist, byte for
-byte, and the same GDS once both are written without time stamps.
+byte, and the same GDS once both are written without time stamps. A
+second fresh clone of 800c15d built A0 again to a byte-identical final
+netlist, DEF and GDS; B0's second build is r11's second clone, with the same
+three files.
 
 Release 1.0 (commit 6ca1954, run r09) is superseded: it rested on one build
 put together at three commits, and a clean rebuild of it stopped in A0's

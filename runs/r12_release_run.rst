@@ -233,10 +233,10 @@ A0::
     5_cts.odb                  196  11b32df9d4ee7b2c  equal                     equal
     6_groute.odb               871  91afb847e1eecfda  a221a9a4... (digests eq.)  212a794c... (digests eq.)
     7_route.odb              2,729  558d5985327f6fb3  808c0486... (DEF equal)   4c253192... (log equal)
-    7_1_eco.odb              1,733  18156fb07786fb29  e8d8290e...               not yet built
-    7_2_eco.odb, 7_3_eco.odb    52, 57  18156fb07786fb29  e8d8290e...           not yet built
-    8_final.odb                116  18156fb07786fb29  e8d8290e... (DEF, netlist equal)  not yet built
-    8_final.gds                  7  db2c8da43f94896e  equal written without time stamps  not yet built
+    7_1_eco.odb              1,733  18156fb07786fb29  e8d8290e...               85914709... (log equal)
+    7_2_eco.odb, 7_3_eco.odb    52, 57  18156fb07786fb29  e8d8290e...           85914709...
+    8_final.odb                116  18156fb07786fb29  e8d8290e... (DEF, netlist equal)  85914709... (DEF, netlist equal)
+    8_final.gds                  7  db2c8da43f94896e  equal written without time stamps  equal
 
 B0::
 
@@ -280,7 +280,16 @@ CPU priority 10, from 15:08), beside the first clone's sign-off runs:
   796 bytes;
 - ECO: ended at 16:19:58 by the second clone's own memory guard (5.5 GB
   left beside B0's ``--release`` sign-off), and started again at 16:30,
-  once that sign-off had ended. Its result is not in this commit of the record.
+  once that sign-off had ended, it ran 1,963 s. Its logs, and those of the
+  rounds 7_2_eco and 7_3_eco and of the final stage, equal the first
+  clone's in every line but the thread, time and memory lines; the final
+  databases differ in 1,106 bytes;
+- final: ``8_final.def`` (``3b0194a1...``), the final netlist
+  (``4ef84aee...``) and the GDS (``db2c8da4...``) are byte for byte the
+  first clone's. The make ended at 17:06:48.
+
+So two builds of 800c15d give A0 byte-identical final netlists, DEF and
+GDS.
 
 B0's route, ECO and final stage were not built in the second clone of
 800c15d: the first clone's detailed routes held the machine's memory until 15:08,
@@ -301,17 +310,17 @@ DEF, one final netlist and one GDS:
      - ``3b0194a1...``
      - not built
      - ``3b0194a1...``
-     - not yet built
+     - ``3b0194a1...``
    * - A0 final netlist
      - ``4ef84aee...``
      - not built
      - ``4ef84aee...``
-     - not yet built
+     - ``4ef84aee...``
    * - A0 GDS, no time stamps
      - ``db2c8da4...`` (written again from the DEF)
      - not built
      - ``db2c8da4...``
-     - not yet built
+     - ``db2c8da4...``
    * - B0 ``8_final.def``
      - ``130dcacf...``
      - ``130dcacf...``
@@ -386,9 +395,8 @@ without it.
 Open items
 ----------
 
-- The second clone of 800c15d built A0's first route (its log equal to the
-  first clone's) and B0 to global route; A0's ECO and final stage there had
-  not ended at this commit of the record, and B0 was not routed there.
+- B0 was not routed in the second clone of 800c15d; B0's second build
+  through the final stage is r11's second clone of 271df01.
 - From global route on, the databases of two builds differ in bytes that no
   log, report, DEF or netlist shows. Which bytes, and why, was not traced
   beyond r10's finding in the global-route database's library section.

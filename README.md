@@ -88,7 +88,8 @@ Open:
   pin-access data), while the logs, reports, DEF and netlists agree:
   A0's final DEF and netlist are one file in r10, r11 and r12, and B0's in
   both clones of r11 and in r12. The second clone of 800c15d matched the
-  first through global route for both variants; its A0 first route gave the first clone's route log, and its A0 ECO had not ended at this commit; B0 was not
+  first through global route for both variants; it then built A0 to the GDS, whose final
+  netlist, DEF and GDS are the first clone's byte for byte. B0 was not
   routed there. Which bytes differ, and why, was not traced further.
 - The GDS of r11 and earlier carries KLayout's write time in its date
   fields; from 8c463ad the flow writes none, and the GDS of all builds of
