@@ -229,6 +229,82 @@ distance.
 Signal routing is limited to M2 to M7 (clock M4 to M7), and the floorplan
 database carries that setting forward.
 
+Spare cells
+-----------
+
+Both variants carry clusters of spare cells, so that a small functional
+change after the base layers are taped out can be made in metal alone. The
+clusters are written into the synthesized netlist (``flow/spares.tcl``,
+called from ``flow/synth.tcl``), so A0's frozen RTL and B0's patches stay as
+they are and equivalence finds the spares in both netlists. Global placement
+starts with every cluster placed and fixed at its site, and the logic flows
+round them.
+
+The mix follows the cells that the netlist uses most. In A0's final netlist
+of release 1.0.1 these are AO21x1 (9,432), BUFx2 (9,099), SDFHx1 (5,658),
+NOR2x1 (4,824), NAND2x1 (4,487), INVx1 (4,182), OA21x2 (2,975), AOI21x1
+(2,895), OAI21x1 (2,795) and XOR2x2 (2,772). A cluster holds:
+
+=========  ======  ==========================================
+Cell       Count   Use
+=========  ======  ==========================================
+SDFHx1     2       a register, which can also join a chain
+XOR2x2     1       parity, comparison
+AO21x1     1       AND-OR, the commonest gate of the netlist
+OA21x2     1       OR-AND
+AOI21x1    1       inverted AND-OR
+OAI21x1    1       inverted OR-AND
+NAND2x1    2       any small function, with the others
+NOR2x1     2
+BUFx2      2       repair of a slow net, a delay
+INVx1      2       polarity
+TIELOx1    1       holds every input of the cluster low
+TIEHIx1    1       a constant 1 for a change that needs one
+=========  ======  ==========================================
+
+The 17 cells take 7.34 um of row and 1.98 um². They stand in three rows
+about 2.5 um wide, which fit between the end taps of a channel's 3.94 um
+rows. The cells are named ``spare_NN_ROLE_K`` (``spare_07_nand2_1``, say),
+and the tie net is ``spare_NN_low``.
+
+- Every input, the flops' CLK, D, SE and SI included, is on the cluster's
+  TIELO. A flop with its clock held low adds no load to the tree and never
+  switches, and with SE low it stays out of scan. It gets a clock only when a
+  change uses it, from the nearest leaf net.
+- Outputs are left open.
+- The gates, ties and tie nets are marked dont_touch, so repair never sizes,
+  buffers or removes them. The flops are not, because a dont_touch flop stops
+  the tree builder, and with no clock and no timed path repair leaves them
+  alone anyway.
+
+The regions are taken from the macro rows, the core and the notch, and each
+is cut into the fewest equal cells no larger than the pitch, 24 um, with a
+cluster at each cell's centre. A register lies at most half a cell's width
+plus half its height from the centre (Manhattan).
+
+=======================  =====================  ======  ========  ========
+Region                   Extent (um)            Grid    Clusters  Farthest
+=======================  =====================  ======  ========  ========
+nine channels            5.00 x 84.00 each      1 x 4   36        13.0 um
+corridor                 115.32 x 7.46          5 x 1   5         15.3 um
+logic block (west arm)   55.75 x 91.48          3 x 4   12        20.7 um
+band under the notch     93.26 x 20.47          4 x 1   4         21.9 um
+east strip               33.69 x 84.02          2 x 4   8         18.9 um
+total                                                   65
+=======================  =====================  ======  ========  ========
+
+So every register of the logic has a cluster within 24 um. The 65 clusters hold 1,105 cells, 1.8% of the placed
+cells, and 129 um², which adds 0.9 points of utilization over the free
+14,487 um² (A0 about 53.4% and B0 about 56.6% on the layouts of release
+1.0.1).
+
+``flow/check_floorplan.tcl`` holds the pattern. Every cluster must be complete,
+with each cell of the mix, fixed, within 4 um across and centred within 3 um
+of its site. Once cells are on rows, every register must lie within 24 um of a
+cluster's centre. The faults ``spare_cluster_removed``,
+``spare_cluster_moved`` and ``spare_region_bare`` (the east strip stripped of
+its clusters) each fail it.
+
 Pins
 ----
 

@@ -417,6 +417,39 @@ chain's own step from ``pclk`` to ``clk`` goes through the lockup latch and
 ends on an SI pin, so it keeps both checks. The chip's shift constraints need
 the same exception, limited to the D pins.
 
+Spare cells
+-----------
+
+Both variants carry 65 clusters of 17 spare cells, placed in a regular
+pattern over every logic region, so that every register has a cluster within
+24 um (ICC floorplan, section Spare cells). A functional fix after the base
+layers are taped out is made by rewiring them, without adding, moving or
+removing a cell.
+
+- The spares are found by name. ``spare_NN_*`` is cluster NN, for example
+  ``spare_12_aoi21_0`` or ``spare_12_flop_1``, and ``get_cells spare_*``
+  lists them all. The floorplan check prints the farthest register from a
+  cluster, and a cluster's cells lie within 4 um of its centre.
+- Every input of an unused spare is on ``spare_NN_low``, driven by
+  ``spare_NN_tie_lo_0``. To use a gate, disconnect the inputs it needs from
+  that net and connect them to the change's nets. Inputs that the new function
+  does not use stay on the low net, or move to the cluster's TIEHI
+  (``spare_NN_tie_hi_0``) where they must be high.
+- A spare flop has CLK, D, SE and SI on the low net. To use one, connect its
+  CLK to the leaf net of the nearest register of its clock, so the tree is
+  not changed. If it is to be scanned, connect SE to ``scan_en`` and splice it
+  into the chain of that leaf's register, then update the chain lengths in
+  the test program.
+- The gates, ties and tie nets carry dont_touch, which the change must clear
+  on the cells it uses.
+- The changed nets are then routed incrementally on the final database
+  (global route in incremental mode, the touched nets' wires removed,
+  detailed route), and the result is signed off with a ``[frozen]`` table
+  that keeps ``base_layers``. That check requires the same cells in the same
+  places, fill included, so only wires and vias may differ.
+- The change is proved against its new RTL with sign-off's ``equiv`` check,
+  with ``files.synth`` the resynthesized netlist.
+
 Hand-off views
 --------------
 

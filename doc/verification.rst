@@ -311,6 +311,13 @@ sign-off configuration, so that the faults check repeats it on every full run.
      - ``make check-floorplan``, and on the final layout in ``make check-final``
      - a macro turned by 90 degrees, a flop moved between chains, a stream
        pin on the south edge, 30% of the cells swapped to SLVT
+   * - spare cells: every cluster complete, fixed, compact and at its site,
+       and every register within 24 um of a cluster once cells are on rows
+     - ``make check-floorplan`` and ``make check-place-floorplan``, and on the
+       final layout in ``make check-final``
+     - cluster 0 removed, cluster 0 moved 12 um east (both on the stitched
+       placement), and the east strip's eight clusters removed from the legal
+       placement
    * - B0's macro places and orientations equal to A0's floorplan database
      - ``make b0-ci-flow``, and on B0's final layout in ``make b0-check-final``
      - a macro moved 1.08 um south with its designed place moved along, in

@@ -66,6 +66,7 @@ set setup_margin 40
 proc unclocked_sinks {} {
   set missing {}
   foreach pin [all_registers -clock_pins] {
+    if {[string match spare_* [get_full_name [get_cells -of_objects $pin]]]} continue
     if {![llength [get_property $pin clocks]]} {
       lappend missing [get_full_name $pin]
     }

@@ -585,6 +585,96 @@ if {[llength $chains] == 0} {
   }
 }
 
+# SPARE CELLS
+# Every cluster of the plan must be complete, fixed, compact and at its site, and every register of the logic
+# must lie within one pitch (Manhattan) of a cluster's centre.
+source [file join [file dirname [info script]] notch.tcl]
+source [file join [file dirname [info script]] spares.tcl]
+set spare_sites [spare_sites $block]
+set spare_reach [expr {$spare_pitch * $dbu}]
+set site_tolerance [expr {3.0 * $dbu}]
+set cluster_span [expr {4.0 * $dbu}]
+set cluster_centres {}
+if {[llength $spare_sites] != $spare_clusters} {
+  fail "spare cells: the floorplan gives [llength $spare_sites] cluster sites, the plan has $spare_clusters"
+}
+for {set cluster 0} {$cluster < $spare_clusters} {incr cluster} {
+  set boxes {}
+  set missing 0
+  foreach cell [spare_cells $cluster] {
+    lassign $cell name master
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      incr missing
+      continue
+    }
+    if {[[$inst getMaster] getName] ne $master} {
+      fail "spare cell $name is a [[$inst getMaster] getName], the plan has a $master"
+    }
+    if {[$inst getPlacementStatus] ni {FIRM LOCKED}} {
+      fail "spare cell $name is not fixed ([$inst getPlacementStatus])"
+    }
+    set box [$inst getBBox]
+    lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+  if {$missing} {
+    fail "spare cluster $cluster lacks $missing of its [llength [spare_cells $cluster]] cells"
+  }
+  if {![llength $boxes]} continue
+  set x1 [tcl::mathfunc::min {*}[lmap box $boxes {lindex $box 0}]]
+  set y1 [tcl::mathfunc::min {*}[lmap box $boxes {lindex $box 1}]]
+  set x2 [tcl::mathfunc::max {*}[lmap box $boxes {lindex $box 2}]]
+  set y2 [tcl::mathfunc::max {*}[lmap box $boxes {lindex $box 3}]]
+  set centre_x [expr {($x1 + $x2) / 2}]
+  set centre_y [expr {($y1 + $y2) / 2}]
+  if {$x2 - $x1 > $cluster_span || $y2 - $y1 > $cluster_span} {
+    fail [format "spare cluster %d spreads over %.2f x %.2f um" $cluster [um [expr {$x2 - $x1}]] [um [expr {$y2 - $y1}]]]
+  }
+  if {$cluster < [llength $spare_sites]} {
+    lassign [lindex $spare_sites $cluster] kind site_x site_y
+    if {abs($centre_x - $site_x) + abs($centre_y - $site_y) > $site_tolerance} {
+      fail [format "spare cluster %d (%s) is centred at (%.2f, %.2f) um, its site is (%.2f, %.2f) um" $cluster $kind \
+        [um $centre_x] [um $centre_y] [um $site_x] [um $site_y]]
+    }
+  }
+  lappend cluster_centres [list $centre_x $centre_y]
+}
+
+set registers 0
+set far_registers 0
+set farthest 0
+set farthest_name ""
+foreach inst $cells {
+  if {[string match spare_* [$inst getName]] || ![regexp {^(SDF|DFF|DHL|DLL)} [[$inst getMaster] getName]]} continue
+  incr registers
+  set box [$inst getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set nearest inf
+  foreach centre $cluster_centres {
+    lassign $centre centre_x centre_y
+    set nearest [expr {min($nearest, abs($x - $centre_x) + abs($y - $centre_y))}]
+  }
+  if {$nearest > $farthest} {
+    set farthest $nearest
+    set farthest_name [plain [$inst getName]]
+  }
+  if {$nearest > $spare_reach} {
+    incr far_registers
+  }
+}
+# Global placement lets registers lie over macros, so their reach is judged once cells are on rows
+if {!$legal} {
+  puts [format "spare cells: %d clusters of %d, register reach not judged before legalization" \
+    [llength $cluster_centres] [llength [spare_cells 0]]]
+} else {
+  puts [format "spare cells: %d clusters of %d, farthest register %.1f um from a cluster (%s), reach %.1f um" \
+    [llength $cluster_centres] [llength [spare_cells 0]] [um $farthest] $farthest_name $spare_pitch]
+}
+if {$legal && $far_registers} {
+  fail [format "spare cells: %d of %d registers lie more than %.1f um from a cluster" $far_registers $registers $spare_pitch]
+}
+
 # VERDICT
 foreach failure $failures {
   puts "FLOORPLAN FAIL: $failure"

@@ -48,11 +48,11 @@ define stage
 	fi
 endef
 
-.PHONY: synth scan floorplan pdn global-place scan-stitch place ci-flow check-gpl check-floorplan check-place
+.PHONY: synth scan floorplan pdn global-place scan-stitch place ci-flow check-gpl check-floorplan check-place check-place-floorplan
 
 # STAGES
 synth:
-	$(call stage,$(BUILD)/1_synth.v,$(DESIGN_JSON) $(SYNTH_FILES) flow/synth.tcl,\
+	$(call stage,$(BUILD)/1_synth.v,$(DESIGN_JSON) $(SYNTH_FILES) flow/synth.tcl flow/spares.tcl,\
 	  ICC_FILES="$(SYNTH_FILES)" ICC_INCLUDE="$(INCLUDE_DIRS)" ICC_PARAMS="$(SYNTH_PARAMS)" \
 	  ICC_CLOCK_PS=$(CLOCK_PS) ICC_SYNTH_VTS="$(SYNTH_VTS)" yosys -c flow/synth.tcl)
 
@@ -73,7 +73,7 @@ pdn: floorplan
 	  $(OPENROAD) flow/pdn.tcl)
 
 global-place: pdn
-	$(call stage,$(BUILD)/4_1_gpl.odb,$(BUILD)/3_pdn.odb flow/global_place.tcl flow/load.tcl $(ICC_SDC),\
+	$(call stage,$(BUILD)/4_1_gpl.odb,$(BUILD)/3_pdn.odb flow/global_place.tcl flow/spares.tcl flow/notch.tcl flow/load.tcl $(ICC_SDC),\
 	  $(OPENROAD) flow/global_place.tcl)
 
 scan-stitch: global-place
@@ -97,4 +97,8 @@ check-floorplan: scan-stitch
 check-place: place
 	ICC_CHECK_ODB=$(BUILD)/4_place.odb ICC_CHECK_LEGAL=1 $(OPENROAD) flow/check.tcl
 
-ci-flow: check-gpl check-floorplan
+# Registers lie on rows only after legalization, so their distance to the spare cells is judged there
+check-place-floorplan: place
+	$(OPENROAD) -db $(BUILD)/4_place.odb flow/check_floorplan.tcl
+
+ci-flow: check-gpl check-floorplan check-place-floorplan

@@ -7,6 +7,11 @@ set_dont_use $dont_use
 source $kit/setRC.tcl
 check_constrained $reports/4_1_check_setup.txt
 
+# SPARE CELLS
+source [file join [file dirname [info script]] notch.tcl]
+source [file join [file dirname [info script]] spares.tcl]
+place_spares [ord::get_db_block]
+
 # GLOBAL PLACEMENT
 set density 0.62
 global_placement -timing_driven -density $density

@@ -53,9 +53,27 @@ proc read_constraints {path} {
   }
 }
 
-# Every endpoint must be timed.
+# Every endpoint must be timed, and every register clocked but the spare flops, whose clock pins are tied low
+# until a change uses them.
 proc check_constrained {report} {
-  check_setup -verbose -unconstrained_endpoints -no_clock -multiple_clock -loops -generated_clocks > $report
+  check_setup -verbose -unconstrained_endpoints -multiple_clock -loops -generated_clocks > $report
+  set unclocked {}
+  set spares 0
+  foreach pin [all_registers -clock_pins] {
+    if {[llength [get_property $pin clocks]]} continue
+    if {[string match spare_* [get_full_name [get_cells -of_objects $pin]]]} {
+      incr spares
+    } else {
+      lappend unclocked [get_full_name $pin]
+    }
+  }
+  if {[llength $unclocked]} {
+    set handle [open $report a]
+    puts $handle "Warning: [llength $unclocked] unclocked register/latch pins."
+    puts $handle "  [join $unclocked "\n  "]"
+    close $handle
+  }
+  puts "check_constrained: $spares spare flop clock pins are tied low"
   set handle [open $report]
   set text [string trim [read $handle]]
   close $handle

@@ -12,6 +12,7 @@ from openroad import Design, Tech
 # appear here without a prefix. B0's lower-neighbor table (lower[...]) is an APB register like the retention
 # table. The first match wins.
 UNIT_NAMES = [
+    ("spare", r"spare_\d+_"),
     ("stream", r"u_stream_in\d\.|u_accept\.|head_(data|tag)\[|beat_|rs\d_ready\b"),
     ("history", r"u_history\.g_context\[(\d+)\]\."),
     ("update", r"u_history\."),
@@ -21,7 +22,7 @@ UNIT_NAMES = [
     ("apb", r"u_(apb|bridge|regs)\.|(access|ack|req)_|presetn_held\b|apb_|enable\b|retention\[|lower\[|base\[|coef_"),
 ]
 UNITS = ["stream", "history0", "history1", "history2", "history3", "update", "coef", "lanes", "output", "apb",
-         "other"]
+         "spare", "other"]
 
 # Registers of icc itself and the scan lockup latches belong to no unit.
 OTHER_REGISTERS = r"reset_\w+_n\b|scan_lockup_latch"

@@ -25,10 +25,13 @@ proc pin_location {name} {
 }
 
 # FLOPS
+# Spare flops stay off the chains until a change puts them to use
 set flops {}
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
-  if {[string match SDFH* $master]} {
+  if {[string match spare_* [$inst getName]]} {
+    continue
+  } elseif {[string match SDFH* $master]} {
     lappend flops $inst
   } elseif {[regexp {^(DFF|SDFL|DHL|DLL)} $master]} {
     error "[$inst getName] is a $master, which the chains do not take"

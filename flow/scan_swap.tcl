@@ -32,7 +32,7 @@ set swapped 0
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
   if {![regexp {^DFFHQNx([1-3])_ASAP7_75t_(L|SL|R)$} $master -> size vt]} {
-    if {[string match DFF* $master] || [string match SDF* $master]} {
+    if {([string match DFF* $master] || [string match SDF* $master]) && ![string match spare_* [$inst getName]]} {
       error "[$inst getName] is a $master, which has no scan twin in the flow"
     }
     continue

@@ -129,3 +129,18 @@ puts $handle [format "%-24s %.1f" "macro area (um2)" [expr {$macros * $macro_are
 close $handle
 
 write_verilog -noattr -noexpr -nohex -nodec $build/1_synth.v
+
+# SPARE CELLS
+# The clusters are written into the netlist after Yosys is done with it, because every pass would sweep cells
+# that drive nothing. Equivalence then finds them in the synthesized and the final netlist alike.
+source [file join [file dirname [info script]] spares.tcl]
+set handle [open $build/1_synth.v]
+set netlist [read $handle]
+close $handle
+set end [string last "endmodule" $netlist]
+set handle [open $build/1_synth.v w]
+puts -nonewline $handle "[string range $netlist 0 [expr {$end - 1}]][spare_verilog]\n[string range $netlist $end end]"
+close $handle
+set handle [open $reports/synth_stat.txt a]
+puts $handle [format "%-24s %d" "spare cells (appended)" [expr {$spare_clusters * [llength [spare_cells 0]]}]]
+close $handle

@@ -21,6 +21,7 @@ UNIT_STYLE = {
     "lanes": ("Lanes (16)", 0xD93A3A),
     "output": ("Output queue", 0x6DBB2E),
     "apb": ("APB, bridge, registers", 0xC0409E),
+    "spare": ("Spare cells", 0x101010),
     "other": ("Clock tree, repair, other", 0xB4B4B4),
 }
 

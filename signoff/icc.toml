@@ -69,6 +69,29 @@ command = "openroad -exit -no_init -threads 4 -db build/icc/4_2_scan.odb flow/ch
 says = "FLOORPLAN FAIL: macro"
 needs = ["build/icc/4_2_scan.odb"]
 
+# A spare cluster removed or moved off its site must fail the spare-cell pattern
+[[fault]]
+name = "spare_cluster_removed"
+build = "ICC_FAULT_OUTPUT=build/icc/4_2_scan.odb openroad -exit -no_init -threads 4 -db build/icc/4_2_scan.odb tests/cases/remove_spare_cluster.tcl"
+command = "openroad -exit -no_init -threads 4 -db build/icc/4_2_scan.odb flow/check_floorplan.tcl"
+says = "FLOORPLAN FAIL: spare cluster 0 lacks 17 of its 17 cells"
+needs = ["build/icc/4_2_scan.odb"]
+
+[[fault]]
+name = "spare_cluster_moved"
+build = "ICC_FAULT_OUTPUT=build/icc/4_2_scan.odb openroad -exit -no_init -threads 4 -db build/icc/4_2_scan.odb tests/cases/move_spare_cluster.tcl"
+command = "openroad -exit -no_init -threads 4 -db build/icc/4_2_scan.odb flow/check_floorplan.tcl"
+says = "FLOORPLAN FAIL: spare cluster 0 (channel) is centred at"
+needs = ["build/icc/4_2_scan.odb"]
+
+# The east strip's clusters removed from the legal placement must leave the output queue out of reach
+[[fault]]
+name = "spare_region_bare"
+build = "ICC_FAULT_OUTPUT=build/icc/4_place.odb openroad -exit -no_init -threads 4 -db build/icc/4_place.odb tests/cases/bare_spare_region.tcl"
+command = "openroad -exit -no_init -threads 4 -db build/icc/4_place.odb flow/check_floorplan.tcl"
+says = "registers lie more than 24.0 um from a cluster"
+needs = ["build/icc/4_place.odb"]
+
 # One flop moved from a shortest chain to a longest one must fail the chain balance
 [[fault]]
 name = "chain_unbalanced"
