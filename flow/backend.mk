@@ -20,7 +20,7 @@ MODE_SDC := constraints/icc_func.sdc constraints/icc_shift.sdc
 
 # STAGES
 cts: place
-	$(call stage,$(BUILD)/5_cts.odb,$(BUILD)/4_place.odb flow/cts.tcl flow/mirror.tcl flow/report_clocks.tcl flow/backend.tcl flow/load.tcl $(ICC_SDC),\
+	$(call stage,$(BUILD)/5_cts.odb,$(BUILD)/4_place.odb flow/cts.tcl flow/clock_tree_check.tcl flow/mirror.tcl flow/report_clocks.tcl flow/backend.tcl flow/load.tcl $(ICC_SDC),\
 	  $(OPENROAD) flow/cts.tcl)
 
 groute: cts
@@ -99,9 +99,11 @@ congestion-picture: picture-data
 	  $(PYTHON_EXE) flow/unit_picture.py congestion $(PICTURE_DATA) $(CONGESTION_PICTURE) "$(PICTURE_TITLE)")
 
 # CHECKS
-# Fails on a port register whose clock arrives outside sign-off's window around the mean.
+# Fails on a port register whose clock arrives outside sign-off's window around the mean, and on a clock
+# tree load beyond its reach or a clock pin edge over its bound.
 check-clocks: cts
 	ICC_CLOCK_ODB=$(BUILD)/5_cts.odb $(OPENROAD) flow/report_clocks.tcl
+	ICC_CLOCK_ODB=$(BUILD)/5_cts.odb $(OPENROAD) flow/clock_tree_check.tcl
 
 # The floorplan targets, the clock window on extracted parasitics and the scan flush, on the final layout.
 check-final: final path-classes
