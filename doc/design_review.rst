@@ -437,3 +437,104 @@ product, at +33.4 ps, and N3's stream paths not among the 20 worst), hold
      - ``test=lower`` part ``apb`` (``rst_n`` clears the table and both
        copies, and beats without word 0 after it take no lower term). The
        order itself is a firmware rule that no bench run checks.
+
+Spare cells and clock leaves
+----------------------------
+
+Cases S1 to S5 and C1 come from a review of the plan's section on spare cells
+and clock leaves, the floorplan note and the integration notes, against the
+requirements. They were worked on the trial builds of both variants with the
+spare cells (run r13t) and on the layouts of release 1.0.1 (run r12), with
+OpenSTA on placement parasitics at SS and FF. Timing figures are estimates,
+and those at the macros rest on the typical-only view.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 9 30 26
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - B0's tree failed the stage's 70 um bound to a tree buffer. With only
+       the leaf buffers and their drivers following their loads,
+       ``clkbuf_6_44__f_clk`` reached three leaf buffers over 81 to 89 um (70
+       ps at their inputs at SS). With the drivers of leaf buffers split as
+       well, the miss moved one level up, ``clkbuf_3_5_0_clk`` to
+       ``clkbuf_5_22_0_clk`` over 91.8 um, because the upper levels were
+       taken from the root down.
+     - serious
+     - Every tree buffer with a load beyond its reach follows its loads and
+       splits the same way, taken from the deepest level up, so that each
+       driver sees where its loads went.
+     - the tree stage's clock tree check (no load beyond its reach) in both
+       variants, trial run r13t and the release run
+   * - S1
+     - One spare gate costs more than the lanes' margin. A fix worked as
+       D' = D AND Q (the spare AO21 with B low, an inverter and a spare flop)
+       on ``g_lane[7].u_lane.base_e4[4]``, the register farthest from a
+       cluster (21.5 um), took 78 ps from a path with 810 ps to spare. On
+       the worst lane endpoint, ``g_lane[2].u_lane.back_coef_e3[7]`` at
+       +2.9 ps with a cluster 6.9 um away, the AO21 took 76.9 ps behind a
+       221 ps input edge and the path fell to -30.8 ps. Distance is not the
+       limit there.
+     - moderate
+     - None in the layout. The integration notes say that a spare gate costs
+       35 to 80 ps at SS, that a change must land on a path with 80 ps to
+       spare, and that a term on a lane path is added one stage earlier or
+       registered in a spare flop.
+     - not covered by a run. No trial metal-only change was made on a routed
+       database
+   * - S2
+     - The integration notes' procedure stopped at its first step, because a
+       pin on a dont_touch net cannot be disconnected (ODB-0372 on
+       ``spare_53_ao21_0/A1``). The notes cleared dont_touch only on the
+       cells.
+     - minor
+     - The notes clear dont_touch on the cluster's low net too, and set it
+       again afterwards.
+     - ``tests/cases/remove_spare_cluster.tcl`` clears it on the net before
+       it removes a cluster (fault ``spare_cluster_removed``)
+   * - S3
+     - The flops of the clusters at the far ends of the two west channels
+       (``spare_00`` and ``spare_27``) lie 28.8 and 32.4 um from the nearest
+       leaf buffer of A0's tree, so a change that clocks one of them from the
+       nearest leaf breaks the tree stage's 25 um bound, and a metal-only
+       change cannot add a buffer.
+     - minor
+     - None in the tree. The integration notes say that a change which needs
+       a flop there takes one from the next cluster along the channel.
+     - not covered by a run
+   * - S4
+     - The spare cells add 0.9 points of utilization. A0 goes from 52.5% to
+       about 53.4%, 1.4 points from the 52% target, where the floorplan note
+       says that a frozen outline fails beyond one point. A0's final check
+       runs without the frozen-outline rule, so only the 60% ceiling applies.
+     - minor
+     - The floorplan note says that the one-point rule binds B0 (56%) and
+       gives A0's figure against the 52.9% at which its outline was frozen.
+     - ``make check-final`` and ``make b0-check-final`` in the release run
+   * - S5
+     - For a metal-only change, sign-off's ``equiv`` takes the resynthesized
+       netlist as ``files.synth``. Synthesis appends all spares to it under
+       their names, so a spare flop that the change used would be compared
+       with its unused namesake.
+     - unverified
+     - The integration notes say that the used spares are left out of that
+       netlist, or that the used flop takes its RTL register's name.
+     - not covered by a run
+
+The cases that held were worked with their numbers as well. Every register
+lies within the plan's distance (21.5 um in A0, 20.6 um in B0, against the
+derived 13.0 to 21.9 um by region). Four clusters add 1.9 points to a
+channel's density. A TIELO drives 34 pins (20 to 28 fF) with no limit in the
+Liberty, and global route reported no electrical violator. No chain holds a
+spare flop. On B0 after the tree, the macro clock pins arrive 22 to 31 ps
+after the register mean at SS and 8 to 17 ps at FF. Against release 1.0.1 at
+the same stage the read setup went from +424.5 to +414.6 ps, the write setup
+from +296.2 to +263.2 ps, the write hold from +8.0 to +12.2 ps and the
+clock-gate enable hold from +85.8 to +57.9 ps, with 32.4 ps of slew at the
+macro clock pins at SS. Routed timing, TT, the macros' pin access and
+sign-off were not part of the review.

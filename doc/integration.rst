@@ -440,15 +440,28 @@ removing a cell.
   not changed. If it is to be scanned, connect SE to ``scan_en`` and splice it
   into the chain of that leaf's register, then update the chain lengths in
   the test program.
-- The gates, ties and tie nets carry dont_touch, which the change must clear
-  on the cells it uses.
+- The gates, ties and tie nets carry dont_touch. The change clears it on the
+  cells it uses and on the cluster's low net, whose pins cannot be
+  disconnected otherwise, and sets it again on the net afterwards.
+- A spare gate with its detour costs about 35 to 80 ps at SS (an estimate
+  on placement parasitics). The worst path classes have 4 to 27 ps of setup
+  slack, so a change must land on a path with at least 80 ps to spare. A term
+  on a lane path is added one stage earlier, or registered in a spare flop.
+- The flops of the clusters at the far ends of the two west channels lie 29
+  to 32 um from the nearest leaf buffer, beyond the 25 um that the tree
+  stage allows. A change that needs a flop there takes one from the next
+  cluster along the channel.
 - The changed nets are then routed incrementally on the final database
   (global route in incremental mode, the touched nets' wires removed,
   detailed route), and the result is signed off with a ``[frozen]`` table
   that keeps ``base_layers``. That check requires the same cells in the same
   places, fill included, so only wires and vias may differ.
 - The change is proved against its new RTL with sign-off's ``equiv`` check,
-  with ``files.synth`` the resynthesized netlist.
+  with ``files.synth`` the resynthesized netlist. Synthesis appends every
+  spare to that netlist under its old name, so the spares that the change
+  used must be left out of it there, or the used flop takes its RTL
+  register's name. Otherwise a used spare flop is compared with its unused
+  namesake. This was not tried.
 
 Hand-off views
 --------------

@@ -967,6 +967,34 @@ The arrangement, its coordinates and the pin order are given in the floorplan
 note. The first placement must show that the lanes fit and that global routing
 has no overflow.
 
+Spare cells and clock leaves
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.1 changes the layout of both variants, not their RTL.
+
+- Spare cells. The block carries 65 clusters of 17 spare cells (two scan
+  flops, XOR2, AO21, OA21, AOI21, OAI21, two each of NAND2, NOR2, BUF and INV,
+  and a TIELO and a TIEHI), so that a late functional fix can be made in metal
+  alone. Every logic region (the nine channels, the corridor, the logic block,
+  the band under the notch and the east strip) is cut into equal cells of at
+  most 24 x 24 um with a cluster at each centre, so every register has a
+  cluster within 24 um (Manhattan). The clusters are 1,105 cells, 1.8% of the
+  placed cells, and 129 um², which adds 0.9 points of utilization. They are
+  written into the synthesized netlist, fixed at their sites before global
+  placement, inputs tied low and outputs open, and the spare flops take no
+  clock. The floorplan note derives the pattern, and the integration notes
+  say how a metal-only change uses them.
+- Clock leaves. The last two levels of the ``clk`` tree stand among their
+  loads. A clock pin takes its edge from at most 25 um of wire and a tree
+  buffer its input from at most 70 um, and the tree stage fails beyond either
+  bound or above 45 ps of clock-pin slew at SS. A leaf buffer whose loads do
+  not fit within its reach is split into copies fed from the same net. Each
+  macro clock gate is an ICGx8DC at its macro's clock pin, driven by a
+  BUFx12 of its own from the nearest branch net, so the macro is clocked one
+  gate delay after the registers. The targets at sign-off are a worst
+  clock-pin slew of 45 ps at TT and every port register within 30 ps of the
+  mean arrival.
+
 B0
 --
 

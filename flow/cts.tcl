@@ -63,13 +63,12 @@ detailed_placement
 design_digest 5_cts {03 detailed_placement}
 
 # BUFFERS NEAR THEIR LOADS
-# The last two levels follow their loads. A leaf buffer (one that drives clock pins) with a load beyond
+# Tree buffers follow their loads. A leaf buffer (one that drives clock pins) with a load beyond
 # its reach moves to the load pin from which the farthest load, counted in reaches, is nearest. A load's
 # own spot is a legal place, where a centre between two channels would lie on a macro. When the loads do
 # not all fit within reach of one spot, they are split across the longer side of their box into groups
-# that do, each group on a copy of the buffer fed from the same net. A buffer that drives leaf buffers
-# moves the same way when one of them lies beyond its reach. Leaves go first, so that their drivers see
-# where they went. Trunk buffers stay where the tree put them.
+# that do, each group on a copy of the buffer fed from the same net. A buffer higher up moves, and splits,
+# the same way only when one of its loads lies beyond its reach.
 proc best_site {loads} {
   set unit [[ord::get_db_block] getDbUnitsPerMicron]
   set best inf
@@ -107,6 +106,37 @@ proc place_buffer {buffer x y} {
   $buffer setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
 }
 
+# The driver of net moves to the first group of its loads, and each further group gets a copy fed from
+# the driver's own input net
+proc follow_loads {net loads kind} {
+  set block [ord::get_db_block]
+  set buffer [[$net getFirstOutput] getInst]
+  set input [[$buffer findITerm A] getNet]
+  set groups [reach_groups $loads]
+  lassign [lindex $groups 0] centre_x centre_y
+  place_buffer $buffer $centre_x $centre_y
+  incr ::moved
+  set part 0
+  foreach group [lrange $groups 1 end] {
+    lassign $group centre_x centre_y group_loads
+    incr part
+    set copy [odb::dbInst_create $block [$buffer getMaster] "[$buffer getName]_part$part"]
+    set copy_net [odb::dbNet_create $block "[$net getName]_part$part"]
+    $copy_net setSigType CLOCK
+    [$copy findITerm A] connect $input
+    [$copy findITerm Y] connect $copy_net
+    foreach load $group_loads {
+      set iterm [lindex $load 0]
+      $iterm disconnect
+      $iterm connect $copy_net
+    }
+    place_buffer $copy $centre_x $centre_y
+    $copy setPlacementStatus PLACED
+    incr ::copies
+  }
+  puts [format "%s buffer %s moved, its %d loads on %d buffers" $kind [$buffer getName] [llength $loads] [llength $groups]]
+}
+
 set unit [$block getDbUnitsPerMicron]
 set leaf_drivers {}
 set moved 0
@@ -132,60 +162,30 @@ foreach net [clock_tree_nets] {
   if {!$leaf} continue
   dict set leaf_drivers [[$driver getInst] getName] 1
   if {!$far} continue
-  set buffer [$driver getInst]
-  set input [[$buffer findITerm A] getNet]
-  set groups [reach_groups $loads]
-  lassign [lindex $groups 0] centre_x centre_y
-  place_buffer $buffer $centre_x $centre_y
-  incr moved
-  set part 0
-  foreach group [lrange $groups 1 end] {
-    lassign $group centre_x centre_y group_loads
-    incr part
-    set copy [odb::dbInst_create $block [$buffer getMaster] "[$buffer getName]_part$part"]
-    set copy_net [odb::dbNet_create $block "[$net getName]_part$part"]
-    $copy_net setSigType CLOCK
-    [$copy findITerm A] connect $input
-    [$copy findITerm Y] connect $copy_net
-    foreach load $group_loads {
-      set iterm [lindex $load 0]
-      $iterm disconnect
-      $iterm connect $copy_net
-    }
-    place_buffer $copy $centre_x $centre_y
-    $copy setPlacementStatus PLACED
-    incr copies
-  }
-  puts [format "leaf buffer %s moved, its %d loads on %d buffers" [$buffer getName] [llength $loads] [llength $groups]]
+  follow_loads $net $loads leaf
 }
 
-# Leaf buffers legal before their drivers follow them
+# Leaf buffers legal before their drivers follow them. The levels above go deepest first, so that each
+# driver sees where its loads went.
 detailed_placement
-foreach net [clock_tree_nets] {
+foreach net [lreverse [clock_tree_nets]] {
   set driver [$net getFirstOutput]
   if {$driver eq "NULL" || ![tree_buffer [$driver getInst]]} continue
   lassign [pin_centre $driver] x y
   set loads {}
-  set branch 0
   set far 0
   foreach iterm [$net getITerms] {
     if {![$iterm isInputSignal]} continue
     lassign [pin_centre $iterm] load_x load_y
     lappend loads [list $iterm $load_x $load_y]
-    if {[dict exists $leaf_drivers [[$iterm getInst] getName]]} {
-      set branch 1
-    }
     if {abs($load_x - $x) + abs($load_y - $y) > [load_reach $iterm] * $unit} {
       set far 1
     }
   }
-  if {!$branch || !$far} continue
-  lassign [best_site $loads] site_x site_y
-  place_buffer [$driver getInst] $site_x $site_y
-  incr moved
-  puts "branch buffer [[$driver getInst] getName] moved among its [llength $loads] loads"
+  if {!$far} continue
+  follow_loads $net $loads [expr {[dict exists $leaf_drivers [[$driver getInst] getName]] ? "leaf" : "branch"}]
 }
-puts "clock buffers moved to their loads: $moved, leaf buffer copies: $copies"
+puts "clock buffers moved to their loads: $moved, copies: $copies"
 
 # MACRO CLOCK GATES ON THE TREE
 # Each gate takes its clock from a buffer of its own at its clock pin, fed from the net one level above
