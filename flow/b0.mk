@@ -23,8 +23,8 @@ endif
 FLOORPLAN_SCRIPT := flow/b0_floorplan.tcl
 FLOORPLAN_INPUTS := flow/b0_floorplan.tcl flow/load.tcl $(A0_BUILD)/2_floorplan.odb
 export ICC_REFERENCE_ODB := $(A0_BUILD)/2_floorplan.odb
-# B0 at eight classes left 175 overflows in 125 gcells after global routing with A0's quarter kept back on
-# M4 to M7, where those layers were 37% used; B0 keeps back 15% there.
+# B0 at eight classes left 175 overflows in 125 gcells after global routing with a quarter kept back on
+# M4 to M7 (A0's setting until release 1.1), where those layers were 37% used; B0 keeps back 15% there.
 UPPER_LAYER_ADJUSTMENT := 0.15
 # B0's first sign-off found one history register 54 um from its clock leaf, at 65.6 ps of clock-pin slew at TT
 # against 60. B0's ECO moves such registers to a nearer leaf. A0 has no such register (35.1 ps at TT in r09), so

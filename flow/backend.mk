@@ -1,7 +1,7 @@
 # SETTINGS
 PYTHON_EXE ?= python3
 # Share of M4 to M7 that the global router keeps back for the detailed router
-UPPER_LAYER_ADJUSTMENT ?= 0.25
+UPPER_LAYER_ADJUSTMENT ?= 0.15
 # 1 lets the ECO move registers that hang far from their clock leaf (flow/eco_far_sinks.tcl)
 FAR_SINKS ?= 0
 # 1 lets the ECO split nets over the slew limit on the extracted route, repair setup and hold in passes timed on

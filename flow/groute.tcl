@@ -13,9 +13,11 @@ set_dont_use $dont_use
 # LAYERS
 # M2 and M3 take the cells' pin access on a 36 nm pitch with the kit's end-of-line and minimum-area
 # rules, and M2 also loses a track to the rails in every row. Half of M2 and a third of M3 are kept
-# from the global router so that the detailed router finds room there. M4 to M7 keep back a quarter
-# (UPPER_LAYER_ADJUSTMENT, less for B0). M5 and M6 lose their strap tracks to the grid, which the global
-# router counts itself.
+# from the global router so that the detailed router finds room there. M4 to M7 keep back 15%
+# (UPPER_LAYER_ADJUSTMENT). A0 kept back a quarter until its trial with spare cells, whose global routes left
+# no overflow on any layer but one gcell one track over its summed capacity, after a whole reroute, at the
+# notch's inner corner; A0 used at most 33% of any of M4 to M7 there. M5 and M6 lose their strap tracks to
+# the grid, which the global router counts itself.
 # M6 keeps back at most 15%. It is the only layer that crosses a macro from east to west (see
 # flow/macro_tracks.tcl), and a 0.57 um gcell holds 8 or 9 of its tracks, of which a quarter keeps back two.
 # With a quarter, a clean rebuild of A0 went one over in 11 gcells over u_coef.u_sram_lateral after repair.

@@ -116,8 +116,9 @@ The test command, which CI runs:
     make test
 
 It runs sign-off's lock, design, bench, coverage and mutant checks beside the
-flow through global placement, for A0 and for B0, then `signoff run --early`
-on each placed database, the floorplan check, the scan flush, the four-state
+flow through placement, for A0 and for B0, then `signoff run --early`
+on each globally placed database, the floorplan check (on the stitched and on
+the legal placement, where the spare cells' reach is judged), the scan flush, the four-state
 simulation and the macro activity check. Other targets: `make synth`,
 `make place`, `make check-floorplan`, `make model` (needs Debian's rumur,
 which it installs), `make bench`, `make macro-activity`, `make views` (GDS,
@@ -147,9 +148,15 @@ B0's floorplan stage takes A0's floorplan database (die, rows, tracks, taps,
 pins, macro places and the notch blockage), so the power grid comes out as
 A0's, and the floorplan check fails on any macro that is not where A0 placed
 it. Run one B0 target at a time, because each runs a second make on the same
-stages. B0 keeps back 15% of M4 to M7 from its global router where A0 keeps a
-quarter (`UPPER_LAYER_ADJUSTMENT`), and both keep back at most 15% of M6, the
-only layer that crosses the macros from east to west. The global-route stage
+stages. Both variants keep back 15% of M4 to M7 from the global router
+(`UPPER_LAYER_ADJUSTMENT`; A0 kept a quarter until release 1.1), including M6, the
+only layer that crosses the macros from east to west. Synthesis appends 65 clusters of spare cells to the netlist (`flow/spares.tcl`),
+and global placement starts with them fixed at their sites. The tree stage
+moves every clock buffer with a load beyond its reach (25 um to a clock pin,
+70 um to a tree buffer) among its loads, splitting it where they do not fit,
+gives each macro clock gate a buffer of its own, and fails beyond those
+bounds or above 45 ps of clock-pin slew at SS (`flow/clock_tree_check.tcl`,
+also `make check-clocks`). The global-route stage
 fails on overflow, on a slew, capacitance or fanout violator, and when more than 5% of
 the M6 gcells over the coefficient macros are full (`flow/macro_tracks.tcl`).
 Both variants' detailed routes keep the last track along the notch edges free,
