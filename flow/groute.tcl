@@ -132,9 +132,7 @@ for {set pass 1} {1} {incr pass} {
 # tree-stage database of run r10 came out of setup repair at +17.2 ps and out of the first round at -30.8 ps
 # (473 hold buffers, 121 slew buffers, cells moved up to 20 um). Where the first round ends below zero at SS,
 # setup, hold and slew are repaired once more on its route; on that database the second round ended at
-# +17.2 ps setup and +11.8 ps hold with no violator. Its incremental route can leave overflow like the first
-# round's (one gcell at the notch's inner corner in A0's trial with spare cells), and the design is then
-# routed again in the same way.
+# +17.2 ps setup and +11.8 ps hold with no violator.
 estimate_parasitics -global_routing
 read_constraints $::env(ICC_SDC)
 slack_summary $reports/6_groute_slack.txt "after the first round"
@@ -146,11 +144,6 @@ if {[sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene ss] max]] < 0} {
   detailed_placement
   global_route -end_incremental -congestion_report_file $congestion -allow_congestion
   design_digest 6_groute {second round}
-  if {[overflow_count $congestion]} {
-    puts "groute: the second round's incremental route left [overflow_count $congestion] congested cells, the design is routed again"
-    global_route -congestion_report_file $congestion -allow_congestion -verbose
-    design_digest 6_groute {second round, whole design}
-  }
   estimate_parasitics -global_routing
   set violators [electrical_violators $reports/6_groute_electrical.txt]
   puts "groute: second round, $violators pins over their slew, capacitance or fanout limits"
