@@ -1,0 +1,134 @@
+r13t: trial of spare cells and clock leaves
+===========================================
+
+Release 1.1 adds spare cells to both variants and keeps the clock tree's
+buffers among their loads (ICC design plan, section Spare cells and clock
+leaves). Both change every stage from global placement on, so they were
+judged at placement, the tree and global route first, and A0 was then taken
+on to sign-off. This run is a trial, not a release run. It was built in the
+working build folder, with stages rebuilt as the commits below changed their
+inputs, at ``THREADS`` 8 from global route on (6 and 4 in the first tries
+of the tree and global route), on the machine of r10 to r12.
+
+=========  ==============================================================
+Commit     Change
+=========  ==============================================================
+c8d11db    spare cells in synthesis, placement and the floorplan check
+b0c0847    tree stage: buffers among their loads, macro gates on their
+           own buffers, clock tree check
+e20e234    tree stage: every tree buffer that misses its reach follows its
+           loads, deepest level first
+2977ef8    A0 keeps back 15% of M4 to M7 in global route, as B0 does
+3b174a9    the second round's whole reroute of 666a6c9 taken out again
+=========  ==============================================================
+
+Spare cells
+-----------
+
+Synthesis appends 65 clusters of 17 cells (1,105 cells) to the netlist, and
+global placement starts with them fixed. Everything else in the synthesized
+netlist is r12's, line for line.
+
+==============================  ===============  ===============
+Figure (placement)              A0               B0
+==============================  ===============  ===============
+clusters, complete and fixed    65               65
+farthest register from one      21.5 um          20.5 um
+                                (``g_lane[7]``)  (``base[317]``)
+standard cells placed           54,687           57,343
+  (r12)                         (53,285)         (56,691)
+setup at SS after repair        +61.1 ps         +62.5 ps
+  (r12)                         (+62.4 ps)       (+61.0 ps)
+==============================  ===============  ===============
+
+The floorplan check passed on both legal placements and failed on each
+planted fault: cluster 0 removed ("spare cluster 0 lacks 17 of its 17
+cells"), cluster 0 moved 12 um east ("is centred at (32.33, 11.47) um, its
+site is (20.30, 11.60) um") and the east strip's eight clusters removed
+("1344 of 5706 registers lie more than 24.0 um from a cluster", farthest
+62.2 um). ``signoff run --early`` passed on A0's global placement, and
+``signoff run --only structure,equiv,rtl`` on A0's placed database (a
+configuration that names it in place of the final one, not committed)
+passed all three: the spare flops, their tied clocks and the constant
+outputs needed no entry.
+
+Clock tree
+----------
+
+The tree builder by default moves a branch point that lands on a macro, and
+every point whose parent moved, back onto the branch length around its
+parent. On this floorplan that put 30 of the 64 last-level buffers of r12's
+tree more than 7 um from where the clustering had them, up to 84 um, in the
+macro channels, and the macro clock gates, hung one level above their
+nearest register's leaf, inherited those far drivers. The stage now builds
+the tree without that step, moves every tree buffer with a load beyond its
+reach among its loads (splitting it where they do not fit), puts each macro
+clock gate (an ICGx8DC) at its macro's clock pin with a BUFx12 of its own,
+and fails beyond 25 um to a clock pin, 70 um to a tree buffer or 45 ps of
+clock-pin slew at SS.
+
+The first version moved only the leaf buffers and their drivers, from the
+root down. A0 passed, and B0 failed its own check twice: first on
+``clkbuf_6_44__f_clk`` (three leaf buffers 81 to 89 um away), then, with
+those drivers split as well, one level up (``clkbuf_3_5_0_clk`` to
+``clkbuf_5_22_0_clk``, 91.8 um). Taken from the deepest level up, B0's tree
+passes with 12 buffers moved and 29 copies.
+
+========================================  =========  =========  =========  =========
+Tree stage, placement parasitics           A0 r12     A0 r13t    B0 r12     B0 r13t
+========================================  =========  =========  =========  =========
+worst register clock-pin slew, SS          70.0 ps    28.8 ps    67.1 ps    28.7 ps
+worst macro clock-pin slew, SS             65.2 ps    32.4 ps    53.0 ps    32.4 ps
+longest wire to a clock pin                90.6 um    24.8 um    91.2 um    23.7 um
+longest wire to a tree buffer              104.4 um   62.6 um    140.8 um   65.4 um
+port registers, worst from the mean, SS    35.4 ps    19.9 ps    29.7 ps    23.6 ps
+port registers, worst from the mean, FF    31.3 ps    15.5 ps    30.0 ps    19.3 ps
+macro clock pins from the mean, SS         +12.7 to   +17.5 to   +10.0 to   +19.1 to
+                                           +63.7 ps   +38.7 ps   +50.5 ps   +34.8 ps
+register spread, SS                        64.5 ps    60.0 ps    76.3 ps    88.4 ps
+setup at SS after legalization             +5.2 ps    -13.7 ps   +9.0 ps    +22.9 ps
+hold at FF after legalization              +4.2 ps    +9.0 ps    +13.8 ps   +10.6 ps
+========================================  =========  =========  =========  =========
+
+r12's figures are those of its databases, with the tree check run on them
+(A0: "128 loads beyond their reach and 98.0 ps worst clock pin slew", which
+is the check failing on a bad input). A0's setup at the end of the stage
+went from +7.1 ps after hold repair to -13.7 ps after legalization, on the
+``rs1_valid`` input path into ``u_stream_in1.spare_beat[94]`` through two hold
+buffers (the skid buffer's spare entry, not a spare cell); global route
+repairs it.
+
+Global route
+------------
+
+A0 first failed global route twice on one or four gcells near the notch's
+inner corner, left over after the repair's incremental route, with A0's
+quarter of M4 to M7 kept back. Each full global route in those runs, the
+whole reroute after the repair included, reported no overflow on any layer,
+but the congestion report, which the global router writes from its 2D grid,
+kept one gcell one track over its summed capacity (capacity 14, usage 15, at
+(171.6, 99.2) um). A0 used at most 33% of any of M4 to M7, so it now keeps
+back 15% there, as B0 has since r07. With that, A0's global route passed
+first time:
+
+===================================  ===========  ===========
+A0, global route                     r12          r13t
+===================================  ===========  ===========
+setup at SS after global route       -48.1 ps     -84.1 ps
+after the first round                +21.0 ps     +21.8 ps
+hold at FF after repair              +15.0 ps     +14.5 ps
+congested gcells                     0            0
+M6 gcells full over the coefficient  2.7%         3.4%
+macros (limit 5%)
+stage time                           871 s        734 s
+===================================  ===========  ===========
+
+B0's global route failed. Its first round ended at -56.1 ps after a whole
+reroute for one gcell left by the incremental route, and its second round's
+incremental route again left one gcell at the notch's inner corner
+((173.9, 104.9) um, capacity 19, usage 20) in the 2D report, with no
+overflow on any layer in any of its full routes. A whole reroute in the
+second round (666a6c9) was tried in that run, and its result is not a clean
+measurement: ``flow/groute.tcl`` was edited (comment lines added at the top)
+while the run read it, and the run ended on a Tcl parse error. That change
+was taken out again (3b174a9).

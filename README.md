@@ -14,6 +14,17 @@ term in A0's frozen outline and pins, as a patch set in `eco/b0/`.
 
 ## Targets and results
 
+Release 1.1 is in progress on main, and the figures below are still those of
+release 1.0.1. It adds spare cells for metal-only changes to both variants
+(65 clusters of 17 cells, 1,105 cells, every register within 24 um of a
+cluster; ICC floorplan, section Spare cells) and keeps the clock tree's
+buffers among their loads (worst clock-pin slew 32.4 ps and every port
+register within 23.6 ps of the mean at SS after the tree stage, in both
+variants). Trial run r13t (runs/r13t_trial.rst) took both variants through
+the tree stage with them and A0 on to sign-off; B0's global route is still
+open there. Release 1.1 will be declared from one uninterrupted run of both
+variants once the trials route and sign off.
+
 Release 1.0.1 is declared at commit 800c15d, from run r12
 (runs/r12_release_run.rst): a fresh clone with an empty `build/` ran one
 uninterrupted `make -j 2 signoff SIGNOFF_ARGS=--record`, in which A0 and B0
