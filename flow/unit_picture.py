@@ -151,7 +151,7 @@ def draw_units(data, path, width, title):
     # The small picture gives the four history groups one line and leaves out the counts.
     left, bottom, right, top = notch(die)
     large = width > 1000
-    line = (24 if large else 17) / scale
+    line = (24 if large else 16) / scale
     size = (15 if large else 10) / scale
     x = left + 2 * MARGIN
     y = top - line
