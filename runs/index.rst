@@ -178,3 +178,19 @@ with taps, ties and buffers, without fill.
      - none (no congested cells; 2.5%)
      - 0 router markers; DRC deck clean
      - 8,063
+   * - `r13t <r13t_trial.rst>`_ trial of spare cells and clock leaves, A0
+     - final, GDS, views, own final checks, sign-off without ``--record``
+     - +25.5 (flow, extracted)
+     - 0
+     - +14.9 (flow, extracted)
+     - none (no congested cells; 3.4%)
+     - 0 router markers
+     - 7,744
+   * - `r13t <r13t_trial.rst>`_ trial of spare cells and clock leaves, B0
+     - global route (failed on one gcell in the 2D report)
+     - +3.2 (global route, after repair)
+     - 0
+     - +5.1
+     - 1 gcell, one track over, at the notch's inner corner
+     - not run
+     - not run

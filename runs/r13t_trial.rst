@@ -10,6 +10,15 @@ working build folder, with stages rebuilt as the commits below changed their
 inputs, at ``THREADS`` 8 from global route on (6 and 4 in the first tries
 of the tree and global route), on the machine of r10 to r12.
 
+A0's final layout by unit, with the spare clusters in black, and its routed
+track use (``make unit-picture``, ``make congestion-picture``):
+
+.. image:: pictures/r13t_a0_units.png
+
+.. image:: pictures/r13t_a0_congestion.png
+
+The trial took in these commits, in order:
+
 =========  ==============================================================
 Commit     Change
 =========  ==============================================================
@@ -20,6 +29,7 @@ e20e234    tree stage: every tree buffer that misses its reach follows its
            loads, deepest level first
 2977ef8    A0 keeps back 15% of M4 to M7 in global route, as B0 does
 3b174a9    the second round's whole reroute of 666a6c9 taken out again
+7fa0f11    the unit picture's small legend fits the spare cells' line
 =========  ==============================================================
 
 Spare cells
@@ -123,6 +133,50 @@ macros (limit 5%)
 stage time                           871 s        734 s
 ===================================  ===========  ===========
 
+A0's detailed route, ECO and final
+----------------------------------
+
+A0 went on from that global route in the same make:
+
+- detailed route: no violation and no antenna violation, 3,204 s on
+  eight threads beside B0's global route and a CI run;
+- ECO, first round: -8.4 ps setup and +5.6 ps hold on the extraction; its
+  setup pass read +25.6 ps on the read-back wires and its hold pass
+  +15.0 ps; 126 cells changed, four ``pclk`` leaf buffers moved to their
+  sinks' centre, no marker; the rounds 7_2_eco and 7_3_eco found +25.5 ps
+  and +14.9 ps and passed the database on;
+- final: 61,122 cells, 1,105 of them spare cells (1.8%), 7,743.6 um² of
+  cells, utilization 53.5% (r12: 61,219 cells, 7,604.2 um², 52.5%), no fill
+  needed, no router marker.
+
+================================================  ==========  ==========
+A0, final layout, the flow's own checks            r12         r13t
+================================================  ==========  ==========
+setup at SS, extracted                             +7.6 ps     +25.5 ps
+hold at FF, extracted                              +5.3 ps     +14.9 ps
+worst clock-pin slew (``slew_max``, SS)            61.6 ps     33.3 ps
+port registers, worst from the mean, SS            37.5 ps     16.5 ps
+port registers, worst from the mean, FF            32.4 ps     13.0 ps
+farthest register from a spare cluster             (none)      21.5 um
+open-area density                                  53.4%       54.9%
+channel density                                    49.9%       49.5%
+================================================  ==========  ==========
+
+The floorplan check, the clock window on the extraction and the scan flush
+of the final netlist (8 chains, 1,444 edges) passed. The make stopped once at
+the unit picture, whose legend with the spare cells' line ran 1.1 um past the
+notch in its small version; the small legend's line spacing went from 17 to
+16 points. When the make was started again it began A0's global route anew,
+because 3b174a9 had changed ``flow/groute.tcl`` after A0's global route had
+run. That run was stopped at once, and the make's last steps (pictures,
+final checks, four-state, macro activity, sign-off) were run by hand on the
+final database. A0's global route took its first round only, so the lines
+that 3b174a9 took out never ran there, but the layout is not yet the
+committed scripts' byte for byte: the release run rebuilds it.
+
+B0's global route
+-----------------
+
 B0's global route failed. Its first round ended at -56.1 ps after a whole
 reroute for one gcell left by the incremental route, and its second round's
 incremental route again left one gcell at the notch's inner corner
@@ -132,3 +186,24 @@ second round (666a6c9) was tried in that run, and its result is not a clean
 measurement: ``flow/groute.tcl`` was edited (comment lines added at the top)
 while the run read it, and the run ended on a Tcl parse error. That change
 was taken out again (3b174a9).
+
+B0's global route was run again with 3b174a9's script, outside the make, on
+the same tree database. Its first round again routed the whole design for
+one gcell left by the incremental route and ended at -56.1 ps, and the
+second round repaired setup to +3.2 ps and hold to +5.1 ps with no pin over
+its slew, capacitance or fanout limit. The stage then failed on the same
+gcell, one track over in the 2D report:
+
+::
+
+   groute: second round, 0 pins over their slew, capacitance or fanout limits
+   Error: groute.tcl, 162 global route after repair left 1 congested cells
+   violation type: Horizontal congestion
+   comment: capacity:19 usage:20 overflow:1
+   bbox = (173.8500, 104.8800) - (174.4200, 105.4500) on Layer -
+
+The gcell lies in the band's top row, 1.7 um east of the notch's inner
+corner, under the LLR pins of the notch's south edge. Its capacity (19
+tracks) is below its neighbours' (21). Why the 2D report keeps it over while
+every 3D report has no overflow was not traced, and no detailed route of
+B0 was run. B0 is the open item of this trial.

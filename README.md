@@ -14,16 +14,17 @@ term in A0's frozen outline and pins, as a patch set in `eco/b0/`.
 
 ## Targets and results
 
-Release 1.1 is in progress on main, and the figures below are still those of
-release 1.0.1. It adds spare cells for metal-only changes to both variants
-(65 clusters of 17 cells, 1,105 cells, every register within 24 um of a
-cluster; ICC floorplan, section Spare cells) and keeps the clock tree's
-buffers among their loads (worst clock-pin slew 32.4 ps and every port
-register within 23.6 ps of the mean at SS after the tree stage, in both
-variants). Trial run r13t (runs/r13t_trial.rst) took both variants through
-the tree stage with them and A0 on to sign-off; B0's global route is still
-open there. Release 1.1 will be declared from one uninterrupted run of both
-variants once the trials route and sign off.
+Release 1.1 is in progress on main, and is not signed off. It adds spare
+cells for metal-only changes to both variants (65 clusters of 17 cells on a
+24 um grid over every logic region; ICC floorplan, section Spare cells) and
+keeps the clock tree's buffers among their loads. Trial run r13t
+(runs/r13t_trial.rst) built A0 with both to the GDS: sign-off passed every
+check but `record` (wire length 2.4% over release 1.0.1's row of
+`runs/signoff.csv`), with setup +25.5 ps, hold +14.8 ps, 20.8 ps of
+clock-pin slew at TT and port registers within 16.5 ps of the mean. B0's
+trial stopped in global route on one gcell at the notch's inner corner (see
+`signoff/pending`). Release 1.1 will be declared from one uninterrupted run
+of both variants. The rest of this section gives release 1.0.1.
 
 Release 1.0.1 is declared at commit 800c15d, from run r12
 (runs/r12_release_run.rst): a fresh clone with an empty `build/` ran one
@@ -62,6 +63,9 @@ before r12.
 | SLVT share | at most 28% of cells | 10.3% | 11.0% |
 | Port budgets | streams 470 ps, LLR 330 ps, APB 5 ns | met; worst port register 37.5 ps from the mean (window 47.2) | met; 26.4 ps from the mean |
 | Clock-pin slew at TT | at most 60 ps | 54.3 ps | 41.5 ps |
+| Release 1.1: clock-pin slew at TT | at most 45 ps | 20.8 ps (r13t, sign-off) | 32.4 ps at SS after the tree (r13t) |
+| Release 1.1: port registers from the mean | within 30 ps | 16.5 ps (r13t, sign-off) | 23.6 ps at SS after the tree (r13t) |
+| Release 1.1: spare cells | a cluster near every register | 65 clusters of 17 (1,105 cells, 1.8% of 61,122 placed), 24 um grid, farthest register 21.5 um (r13t) | the same 65 clusters, farthest register 20.5 um at placement (r13t) |
 | Signals on M1 to M7 | M7 top | M2 to M7 | M2 to M7 |
 | Static IR drop | 3% per rail | 2.65% (16.7 mV) at 67.5 mW | 2.66% (16.7 mV) at 68.7 mW |
 | DRC, LVS | clean | deck clean, LVS passed, no router marker | deck clean, LVS passed, no router marker |
@@ -92,6 +96,13 @@ r10 on A0's ECO takes the same routed repair.
 
 Open:
 
+- Release 1.1 (spare cells and clock leaves) has no release run yet. B0's
+  global route with them stops on one gcell at the notch's inner corner,
+  one track over its summed capacity in the global router's 2D report, while
+  every 3D report has no overflow on any layer (r13t); B0 has not been
+  routed with them. A0's trial layout was built partly before 3b174a9 took
+  an unused step out of the global-route script, so it is not yet the
+  committed scripts' layout byte for byte.
 - The flow gives one layout, but not one file at every stage. Two clones of
   one commit give byte-identical checkpoints up to the clock tree and equal
   step digests through global route. From global route on their databases
@@ -107,10 +118,10 @@ Open:
   each variant are then one file. The SPEF files differ between builds in
   their `*DATE` line.
 - A0's clock-pin slew (54.3 ps at TT, limit 60) and port skew (37.5 ps,
-  window 47.2 ps) stand as in r10. Read in r12: the worst pins hang below
-  the clock tree's last level before the leaves, whose buffers stand up to
-  79 um from the loads they drive (113 to 123 ps of slew at SS at the
-  macro clock gates' inputs). Nothing was changed for it.
+  window 47.2 ps) in release 1.0.1 came from clock tree buffers that stood
+  up to 79 um from the loads they drive. The tree stage now keeps them among
+  their loads, and A0's trial gave 20.8 ps and 16.5 ps at sign-off (r13t);
+  release 1.0.1 itself is unchanged.
 - The release runs r10 to r12 were made on one machine, an Intel Xeon
   with AVX-512; no stage after the tree was compared with an AMD machine
   of the project's kind.
