@@ -509,7 +509,7 @@ and those at the macros rest on the typical-only view.
      - not covered by a run
    * - S4
      - The spare cells add 0.9 points of utilization. A0 goes from 52.5% to
-       about 53.4%, 1.4 points from the 52% target, where the floorplan note
+       53.5% (run r13t), 1.5 points from the 52% target, where the floorplan note
        says that a frozen outline fails beyond one point. A0's final check
        runs without the frozen-outline rule, so only the 60% ceiling applies.
      - minor

@@ -296,7 +296,7 @@ total                                                   65
 So every register of the logic has a cluster within 24 um. The 65 clusters hold 1,105 cells, 1.8% of the placed
 cells, and 129 um², which adds 0.9 points of utilization over the free
 14,487 um² (A0 about 53.4% and B0 about 56.6%, estimated from the layouts
-of release 1.0.1). The one-point rule of the frozen outline binds B0, whose
+of release 1.0.1; A0's trial layout in run r13t has 53.5%). The one-point rule of the frozen outline binds B0, whose
 target is 56%. A0's outline was frozen at 52.9% with A0's own netlist, and
 A0's final check holds only the 60% ceiling.
 

@@ -145,7 +145,8 @@ A0 went on from that global route in the same make:
   +15.0 ps; 126 cells changed, four ``pclk`` leaf buffers moved to their
   sinks' centre, no marker; the rounds 7_2_eco and 7_3_eco found +25.5 ps
   and +14.9 ps and passed the database on;
-- final: 61,122 cells, 1,105 of them spare cells (1.8%), 7,743.6 um² of
+- final: 61,252 placed cells (sign-off's count; the flow's summary leaves
+  out the 130 spare ties), 1,105 of them spare cells (1.8%), 7,743.6 um² of
   cells, utilization 53.5% (r12: 61,219 cells, 7,604.2 um², 52.5%), no fill
   needed, no router marker.
 
@@ -173,6 +174,42 @@ final checks, four-state, macro activity, sign-off) were run by hand on the
 final database. A0's global route took its first round only, so the lines
 that 3b174a9 took out never ran there, but the layout is not yet the
 committed scripts' byte for byte: the release run rebuilds it.
+
+A0's sign-off
+-------------
+
+``signoff run signoff/icc.toml -j 8`` on that final database, without
+``--record``, from 02:16 to 02:43:
+
+::
+
+   PASS  slack        36 of 36 items passed, 568 s
+   PASS  clocks       16 of 16 items passed, 866 s
+   PASS  faults       13 of 13 items passed, 393 s
+   FAIL  record       19 of 20 items passed, 0 s
+           fail wire_length_um: 4.9816e+05, recorded as 4.8664e+05 (within 9.73e+03)
+   SIGNOFF FAIL icc (not signed off): 29 passed; failed: record; not applicable: frozen, antenna, rebuilt, levels
+
+==========================================  ==============  ==============
+A0, sign-off                                r12             r13t
+==========================================  ==============  ==============
+setup at SS                                 +7.6 ps         +25.5 ps
+hold at FF                                  +5.3 ps         +14.8 ps
+clock-pin slew at TT (60 ps, 1.1: 45 ps)    54.3 ps         20.8 ps
+port registers from the mean (47.2 ps,      37.5 ps         16.5 ps
+1.1: 30 ps)
+placed cells                                61,219          61,252
+wire length                                 486,640 um      498,161 um
+power                                       67.5 mW         67.6 mW
+static IR drop                              2.65%           2.66%
+==========================================  ==============  ==============
+
+The record check compares with release 1.0.1's rows of
+``runs/signoff.csv``, and the wire length is 2.4% over them, beyond its
+2%. That row stands in ``signoff/pending`` until the release run writes its
+own. The faults check ran the three new spare-cell faults with the others,
+and each failed the floorplan check as planted. The four-state simulation and
+the macro activity counts passed (RTL, unchanged).
 
 B0's global route
 -----------------
@@ -207,3 +244,16 @@ corner, under the LLR pins of the notch's south edge. Its capacity (19
 tracks) is below its neighbours' (21). Why the 2D report keeps it over while
 every 3D report has no overflow was not traced, and no detailed route of
 B0 was run. B0 is the open item of this trial.
+
+Not run or not checked
+----------------------
+
+- B0's detailed route, ECO and sign-off with the spare cells and the new
+  tree.
+- A second build or a fresh clone: the trial was built in the working
+  build folder, over stages of earlier tries.
+- A trial metal-only change on a spare cluster (design review S1, S2 and S5).
+- The placement and tree checkpoints of A0 and B0 are one file at four, six
+  and eight threads (``4_place.odb`` and ``5_cts.odb`` digests in
+  ``reports/stage_times.txt``), which is all that was compared between
+  thread counts.

@@ -65,7 +65,7 @@ before r12.
 | Clock-pin slew at TT | at most 60 ps | 54.3 ps | 41.5 ps |
 | Release 1.1: clock-pin slew at TT | at most 45 ps | 20.8 ps (r13t, sign-off) | 32.4 ps at SS after the tree (r13t) |
 | Release 1.1: port registers from the mean | within 30 ps | 16.5 ps (r13t, sign-off) | 23.6 ps at SS after the tree (r13t) |
-| Release 1.1: spare cells | a cluster near every register | 65 clusters of 17 (1,105 cells, 1.8% of 61,122 placed), 24 um grid, farthest register 21.5 um (r13t) | the same 65 clusters, farthest register 20.5 um at placement (r13t) |
+| Release 1.1: spare cells | a cluster near every register | 65 clusters of 17 (1,105 cells, 1.8% of 61,252 placed), 24 um grid, farthest register 21.5 um (r13t) | the same 65 clusters, farthest register 20.5 um at placement (r13t) |
 | Signals on M1 to M7 | M7 top | M2 to M7 | M2 to M7 |
 | Static IR drop | 3% per rail | 2.65% (16.7 mV) at 67.5 mW | 2.66% (16.7 mV) at 68.7 mW |
 | DRC, LVS | clean | deck clean, LVS passed, no router marker | deck clean, LVS passed, no router marker |
