@@ -241,8 +241,10 @@ gcell, one track over in the 2D report:
 
 The gcell lies in the band's top row, 1.7 um east of the notch's inner
 corner, under the LLR pins of the notch's south edge. Its capacity (19
-tracks) is below its neighbours' (21). Why the 2D report keeps it over while
-every 3D report has no overflow was not traced, and no detailed route of
+tracks) is below its neighbours' (21). The corner was already the most used spot of A0's
+routed layout in release 1.0.1 (``runs/pictures/r10_a0_congestion.png``), and
+A0's trial layout uses it a little more (above). Why the 2D report keeps it
+over while every 3D report has no overflow was not traced, and no detailed route of
 B0 was run. B0 is the open item of this trial.
 
 Not run or not checked
