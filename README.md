@@ -16,7 +16,7 @@ term in A0's frozen outline and pins, as a patch set in `eco/b0/`.
 
 Release 1.1 is in progress on main, and is not signed off. It adds spare
 cells for metal-only changes to both variants (65 clusters of 17 cells on a
-24 um grid over every logic region; ICC floorplan, section Spare cells) and
+24 um grid over every logic region; doc/floorplan.rst, section Spare cells) and
 keeps the clock tree's buffers among their loads. Trial run r13t
 (runs/r13t_trial.rst) built A0 with both to the GDS: sign-off passed every
 check but `record` (wire length 2.4% over release 1.0.1's row of
