@@ -422,7 +422,7 @@ Spare cells
 
 Both variants carry 65 clusters of 17 spare cells, placed in a regular
 pattern over every logic region, so that every register has a cluster within
-24 um (ICC floorplan, section Spare cells). A functional fix after the base
+24 um (floorplan note, section Spare cells). A functional fix after the base
 layers are taped out is made by rewiring them, without adding, moving or
 removing a cell.
 
