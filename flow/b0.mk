@@ -30,6 +30,11 @@ UPPER_LAYER_ADJUSTMENT := 0.15
 # against 60. B0's ECO moves such registers to a nearer leaf. A0 has no such register (35.1 ps at TT in r09), so
 # A0 keeps FAR_SINKS at 0.
 FAR_SINKS := 1
+# B0's trial with spare cells stopped in global route on one gcell under the notch's inner corner, whose rows were
+# filled to 72.6% after the tree (A0: 52.0%; target 62%), mostly by lane registers; see flow/global_place.tcl.
+# With a screen at 80% the same rows held 52.2% after the tree, and global route left no congested gcell, with
+# setup +20.6 ps and hold +11.3 ps after repair (trial run r13t, second B0 build).
+CORNER_SCREEN := 80
 export ICC_UTILIZATION_TARGET := $(B0_UTILIZATION_TARGET)
 endif
 

@@ -63,6 +63,9 @@ scan: synth
 # B0 takes its floorplan from A0's database with a script of its own (flow/b0.mk)
 FLOORPLAN_SCRIPT ?= flow/floorplan.tcl
 FLOORPLAN_INPUTS ?= flow/floorplan.tcl flow/pins.tcl
+# Highest share of the sites (in percent) that global placement may fill beside the notch's inner corner; 100
+# leaves the corner as the rest of the core (see flow/global_place.tcl). B0 sets its own (flow/b0.mk).
+CORNER_SCREEN ?= 100
 
 floorplan: scan
 	$(call stage,$(BUILD)/2_floorplan.odb,$(BUILD)/1_1_scan.v $(FLOORPLAN_INPUTS),\
@@ -74,7 +77,7 @@ pdn: floorplan
 
 global-place: pdn
 	$(call stage,$(BUILD)/4_1_gpl.odb,$(BUILD)/3_pdn.odb flow/global_place.tcl flow/spares.tcl flow/notch.tcl flow/load.tcl $(ICC_SDC),\
-	  $(OPENROAD) flow/global_place.tcl)
+	  ICC_CORNER_SCREEN=$(CORNER_SCREEN) $(OPENROAD) flow/global_place.tcl)
 
 scan-stitch: global-place
 	$(call stage,$(BUILD)/4_2_scan.odb,$(BUILD)/4_1_gpl.odb flow/scan_stitch.tcl flow/load.tcl,\
