@@ -216,6 +216,42 @@ area is above 60%, in A0 and in B0. Until the outline is frozen it fails when
 utilization is above 60%, and once the outline is frozen it fails when
 utilization is more than one point from its target.
 
+Notch corner screen (B0)
+------------------------
+
+The band's top rows beside the notch's inner corner lose horizontal tracks
+to the grid: the strip that the grid stage lays along the notch's
+south-facing edge (M2 and M6) and an M6 VDD strap in the same gcell row
+(y 104.92 to 105.21 um). Nets from the west arm turn into the band there.
+B0's first trial build with spare cells (run r13t) stopped in global route on
+the gcell (173.85, 104.88) to (174.42, 105.45) um, 1.7 um east of the core's
+corner, one track over its summed capacity (19 against 20). After the tree,
+cells covered the band's top rows near the corner as follows (cell area over
+window area, taps left out, read from the tree-stage databases by
+``flow/window_density.tcl``):
+
+=====================================  ===========  ===========  ===========
+Rows y 101.0 to 105.6 um, x (um)       A0 (r13t)    B0 (r13t)    B0, screen
+=====================================  ===========  ===========  ===========
+160 to 166                             52.6%        60.2%        56.9%
+168 to 174                             52.6%        65.8%        64.1%
+174 to 180                             52.0%        72.6%        52.2%
+180 to 186                             54.6%        67.1%        53.7%
+200 to 206                             59.4%        58.4%        66.1%
+=====================================  ===========  ===========  ===========
+
+In B0's first build 34 of the cells between x 174 and 180 um were scan
+flops of four lanes' product and base registers (12.4 of 27.6 um²), where A0
+has gates. B0 therefore lays a partial placement blockage over the corner
+for global placement: from 6 um west to 14 um east of the core's corner and
+5.4 um (20 rows) deep, at 80% of the sites (``CORNER_SCREEN`` in
+``flow/b0.mk``, laid and removed in ``flow/global_place.tcl``). Global
+placement fills a fifth of the sites there with fixed dummies; legalization
+and the later stages do not see it. With it, B0's global route left no
+congested gcell and ended at +20.6 ps setup and +11.3 ps hold after repair
+(run r13t, second B0 build). A0 lays none, since its corner rows stand at
+the other rows' density.
+
 Rows and taps
 -------------
 
