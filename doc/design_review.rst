@@ -538,3 +538,30 @@ from +296.2 to +263.2 ps, the write hold from +8.0 to +12.2 ps and the
 clock-gate enable hold from +85.8 to +57.9 ps, with 32.4 ps of slew at the
 macro clock pins at SS. Routed timing, TT, the macros' pin access and
 sign-off were not part of the review.
+
+Case C2 did not come from that review: B0's first trial build met it in
+global route.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 9 30 26
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C2
+     - B0's global route with spare cells left one gcell at the notch's inner
+       corner, (173.85, 104.88) um, one track over its summed capacity (19
+       against 20). B0's placement had packed lane registers into the band's
+       top rows there: 72.6% of the area between x 174 and 180 um after the
+       tree, against A0's 52.0% and the 62% target. Those rows lose tracks to
+       the grid's strip along the notch edge and to an M6 strap.
+     - serious
+     - B0 lays a partial placement blockage at 80% of the sites over the
+       corner for global placement only (doc/floorplan.rst, section Notch
+       corner screen). The rows then held 52.2%, and global route left no
+       congested gcell.
+     - the global-route stage's congestion check in B0, trial run r13t
+       (second B0 build, signed off) and the release run

@@ -186,7 +186,7 @@ with taps, ties and buffers, without fill.
      - none (no congested cells; 3.4%)
      - 0 router markers
      - 7,744
-   * - `r13t <r13t_trial.rst>`_ trial of spare cells and clock leaves, B0
+   * - `r13t <r13t_trial.rst>`_ trial of spare cells and clock leaves, B0, first build
      - global route (failed on one gcell in the 2D report)
      - +3.2 (global route, after repair)
      - 0
@@ -194,3 +194,11 @@ with taps, ties and buffers, without fill.
      - 1 gcell, one track over, at the notch's inner corner
      - not run
      - not run
+   * - `r13t <r13t_trial.rst>`_ trial of spare cells and clock leaves, B0, second build with the corner screen (abb195b)
+     - final, GDS, views, own final checks, sign-off without ``--record`` (PASS)
+     - +25.8 (sign-off)
+     - 0
+     - +6.0 (func and shift FF)
+     - none (no congested cells; 5.0%)
+     - 0 router markers; DRC deck clean
+     - 8,133

@@ -30,6 +30,8 @@ e20e234    tree stage: every tree buffer that misses its reach follows its
 2977ef8    A0 keeps back 15% of M4 to M7 in global route, as B0 does
 3b174a9    the second round's whole reroute of 666a6c9 taken out again
 7fa0f11    the unit picture's small legend fits the spare cells' line
+abb195b    B0 only: a screen at the notch corner for global placement
+           (B0's second build)
 =========  ==============================================================
 
 Spare cells
@@ -247,11 +249,110 @@ A0's trial layout uses it a little more (above). Why the 2D report keeps it
 over while every 3D report has no overflow was not traced, and no detailed route of
 B0 was run. B0 is the open item of this trial.
 
+B0's second build: a screen at the notch corner
+-----------------------------------------------
+
+The gcell lies in the top rows of the band, where B0's placement had packed
+lane registers: between x 174 and 180 um and y 101 and 105.6 um the cells
+covered 72.6% of the area after the tree (A0: 52.0%, and 47 to 60% in the
+rows around; the placement target is 62%), 34 of them scan flops of four
+lanes' product and base registers (``flow/window_density.tcl`` on both
+tree-stage databases). The global router's own pass or fail, without
+``-allow_congestion``, is decided on its 2D grid as well (GRT-0118), so the
+stage's check stays as it is. abb195b gives B0 a partial placement blockage
+for global placement only: 6 um west to 14 um east of the core's corner,
+5.4 um deep, at 80% of the sites (doc/floorplan.rst, section Notch corner
+screen). A0 lays none: at its setting of 100 the step is skipped. A0's
+stages were not run again after that change.
+
+B0 was built again from global placement in the same build folder at
+``THREADS`` 8 (``make b0-groute``, then B0's own make to the views), with no
+other run beside it:
+
+===================================  ============  ============
+B0                                   first build   second build
+===================================  ============  ============
+corner rows after the tree           72.6%         52.2%
+setup at SS after the tree           +22.9 ps      +21.4 ps
+hold at FF after the tree            +10.6 ps      +12.8 ps
+setup at SS after global route       -176.6 ps     -162.2 ps
+after the first round                -56.1 ps      +20.6 ps
+after repair (setup, hold)           +3.2, +5.1    +20.6, +11.3
+congested gcells                     1             0
+M6 gcells full over the coefficient  (not reached) 5.0% (404 of
+macros (limit 5%)                                  8,120)
+global-route stage time              (failed)      1,382 s
+===================================  ============  ============
+
+The first round ended without a whole reroute, so no second round ran. The M6
+check over the coefficient macros passed with 404 full gcells of 8,120
+(4.98%), 2 gcells under its bound; ``u_coef.u_sram_lateral`` has 348 of them
+(8.6%), A0 279 in all (3.4%). That margin is thin, and its cause was not
+traced.
+
+- detailed route: no violation and no antenna violation, 2,871 s on eight
+  threads, 530,987 um and 678,412 vias;
+- ECO, first round: +9.0 ps setup and +9.4 ps hold on the extraction; its
+  setup pass read +26.2 ps on the read-back wires and its hold pass
+  +15.0 ps; 164 cells changed, four ``pclk`` leaf buffers moved to their
+  sinks' centre, no register moved to a nearer leaf, 336 nets routed again,
+  no marker; 7_2_eco and 7_3_eco found +25.8 ps and +6.0 ps and passed the
+  database on;
+- final: 64,806 cells in the flow's summary, 8,132.5 um², utilization 56.1%
+  (target 56.0%), no fill, no router marker; the floorplan check, the clock
+  check, the scan flush (8 chains, 1,528 edges) and the four-state run
+  passed; the farthest register from a spare cluster is 21.2 um away
+  (``g_lane[14].u_lane.llr_e5[1]``).
+
+B0's final layout by unit and its routed track use (the corner stays the
+most used spot, and routed without a marker):
+
+.. image:: pictures/r13t_b0_units.png
+
+.. image:: pictures/r13t_b0_congestion.png
+
+B0's sign-off
+-------------
+
+``signoff run signoff/icc_b0.toml -j 8`` on that final database, without
+``--record``, from 05:51 to 06:23:
+
+::
+
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS icc_b0: 31 passed; not applicable: antenna, rebuilt, levels
+
+==========================================  ==============  ==============
+B0, sign-off                                r12             r13t
+==========================================  ==============  ==============
+setup at SS                                 +27.3 ps        +25.8 ps
+hold at FF                                  +7.4 ps         +6.0 ps
+clock-pin slew at TT (60 ps, 1.1: 45 ps)    41.5 ps         17.3 ps
+port registers from the mean (47.2 ps,      26.4 ps         16.0 ps
+1.1: 30 ps)
+placed cells                                64,897          64,936
+wire length                                 535,124 um      531,305 um
+power                                       68.7 mW         68.8 mW
+static IR drop                              2.66%           2.86%
+==========================================  ==============  ==============
+
+Setup and hold are 1.5 ps and 1.4 ps short of r12's. The worst hold
+endpoint is a scan shift path, lane 15's ``combined_product_e4[10]`` QN
+straight into lane 0's ``back_coef_e3[4]`` SI, whose capture clock comes
+24.7 ps later; the worst setup path runs from history 1's
+``select_e2`` to lane 13's ``back_coef_e3[3]``. The ECO repairs setup and
+hold only where they are below zero, so it takes neither back up to r12's
+figures. The static IR drop rose from 2.66% to 2.86% of the 3% limit; the
+spare cells draw no current of note, and the cause was not traced.
+Frozen (outline, pins and pin order kept from A0's final database), LVS,
+equivalence, DRC, mutants and the bench passed as in r12. The record
+check passed against release 1.0.1's B0 rows.
+
 Not run or not checked
 ----------------------
 
-- B0's detailed route, ECO and sign-off with the spare cells and the new
-  tree.
+- B0's first build was not routed; the second build (with the corner screen)
+  was, in the same build folder.
 - A second build or a fresh clone: the trial was built in the working
   build folder, over stages of earlier tries.
 - A trial metal-only change on a spare cluster (design review S1, S2 and S5).

@@ -22,9 +22,14 @@ keeps the clock tree's buffers among their loads. Trial run r13t
 check but `record` (wire length 2.4% over release 1.0.1's row of
 `runs/signoff.csv`), with setup +25.5 ps, hold +14.8 ps, 20.8 ps of
 clock-pin slew at TT and port registers within 16.5 ps of the mean. B0's
-trial stopped in global route on one gcell at the notch's inner corner (see
-`signoff/pending`). Release 1.1 will be declared from one uninterrupted run
-of both variants. The rest of this section gives release 1.0.1.
+first trial build stopped in global route on one gcell at the notch's inner
+corner, where its placement had packed lane registers; with a partial
+placement blockage there for global placement (doc/floorplan.rst, section
+Notch corner screen; B0 only), B0's second build routed and gave SIGNOFF
+PASS (31 passed, without `--record`), with setup +25.8 ps, hold +6.0 ps,
+17.3 ps of clock-pin slew at TT and port registers within 16.0 ps of the
+mean. Release 1.1 will be declared from one uninterrupted run of both
+variants. The rest of this section gives release 1.0.1.
 
 Release 1.0.1 is declared at commit 800c15d, from run r12
 (runs/r12_release_run.rst): a fresh clone with an empty `build/` ran one
@@ -63,9 +68,10 @@ before r12.
 | SLVT share | at most 28% of cells | 10.3% | 11.0% |
 | Port budgets | streams 470 ps, LLR 330 ps, APB 5 ns | met; worst port register 37.5 ps from the mean (window 47.2) | met; 26.4 ps from the mean |
 | Clock-pin slew at TT | at most 60 ps | 54.3 ps | 41.5 ps |
-| Release 1.1: clock-pin slew at TT | at most 45 ps | 20.8 ps (r13t, sign-off) | 32.4 ps at SS after the tree (r13t) |
-| Release 1.1: port registers from the mean | within 30 ps | 16.5 ps (r13t, sign-off) | 23.6 ps at SS after the tree (r13t) |
-| Release 1.1: spare cells | a cluster near every register | 65 clusters of 17 (1,105 cells, 1.8% of 61,252 placed), 24 um grid, farthest register 21.5 um (r13t) | the same 65 clusters, farthest register 20.5 um at placement (r13t) |
+| Release 1.1: clock-pin slew at TT | at most 45 ps | 20.8 ps (r13t, sign-off) | 17.3 ps (r13t second build, sign-off) |
+| Release 1.1: port registers from the mean | within 30 ps | 16.5 ps (r13t, sign-off) | 16.0 ps (r13t second build, sign-off) |
+| Release 1.1: spare cells | a cluster near every register | 65 clusters of 17 (1,105 cells, 1.8% of 61,252 placed), 24 um grid, farthest register 21.5 um (r13t) | the same 65 clusters (1.7% of 64,936 placed), farthest register 21.2 um (r13t second build) |
+| Release 1.1: setup and hold at sign-off | no worse than release 1.0.1 | +25.5 ps, +14.8 ps (r13t) | +25.8 ps, +6.0 ps (r13t second build; 1.5 and 1.4 ps short of r12) |
 | Signals on M1 to M7 | M7 top | M2 to M7 | M2 to M7 |
 | Static IR drop | 3% per rail | 2.65% (16.7 mV) at 67.5 mW | 2.66% (16.7 mV) at 68.7 mW |
 | DRC, LVS | clean | deck clean, LVS passed, no router marker | deck clean, LVS passed, no router marker |
@@ -96,13 +102,14 @@ r10 on A0's ECO takes the same routed repair.
 
 Open:
 
-- Release 1.1 (spare cells and clock leaves) has no release run yet. B0's
-  global route with them stops on one gcell at the notch's inner corner,
-  one track over its summed capacity in the global router's 2D report, while
-  every 3D report has no overflow on any layer (r13t); B0 has not been
-  routed with them. A0's trial layout was built partly before 3b174a9 took
-  an unused step out of the global-route script, so it is not yet the
-  committed scripts' layout byte for byte.
+- Release 1.1 (spare cells and clock leaves) has no release run yet. Both
+  variants signed off in trial builds (r13t), each in the working build
+  folder over stages of earlier tries, so neither trial layout is yet the
+  committed scripts' layout byte for byte. B0's setup and hold there are
+  1.5 ps and 1.4 ps short of release 1.0.1's (the ECO repairs only below
+  zero), its static IR drop rose to 2.86% (limit 3%), and its M6 over the
+  coefficient macros is full in 4.98% of the gcells against the global-route
+  stage's bound of 5%; none of the three causes was traced.
 - The flow gives one layout, but not one file at every stage. Two clones of
   one commit give byte-identical checkpoints up to the clock tree and equal
   step digests through global route. From global route on their databases
