@@ -33,6 +33,7 @@ include flow/flow.mk
 include flow/scan.mk
 include flow/backend.mk
 include flow/b0.mk
+include flow/spare_example.mk
 include model/model.mk
 
 clean:

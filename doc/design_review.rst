@@ -496,7 +496,9 @@ and those at the macros rest on the typical-only view.
      - The notes clear dont_touch on the cluster's low net too, and set it
        again afterwards.
      - ``tests/cases/remove_spare_cluster.tcl`` clears it on the net before
-       it removes a cluster (fault ``spare_cluster_removed``)
+       it removes a cluster (fault ``spare_cluster_removed``); the trial
+       metal-only change of run r13t (``make spare-example``, whose
+       ``spare_take`` clears and restores it)
    * - S3
      - The flops of the clusters at the far ends of the two west channels
        (``spare_00`` and ``spare_27``) lie 28.8 and 32.4 um from the nearest
@@ -524,7 +526,10 @@ and those at the macros rest on the typical-only view.
      - unverified
      - The integration notes say that the used spares are left out of that
        netlist, or that the used flop takes its RTL register's name.
-     - not covered by a run
+     - for a gate, the trial metal-only change of run r13t: ``equiv``
+       passed against the resynthesized RTL with a spare inverter in use,
+       and failed on ``req_wdata[0]`` against the unchanged RTL; a spare
+       flop was not tried
 
 The cases that held were worked with their numbers as well. Every register
 lies within the plan's distance (21.5 um in A0, 20.6 um in B0, against the

@@ -456,12 +456,25 @@ removing a cell.
   detailed route), and the result is signed off with a ``[frozen]`` table
   that keeps ``base_layers``. That check requires the same cells in the same
   places, fill included, so only wires and vias may differ.
+  ``flow/spare_eco.tcl`` does this from a change file written with its
+  procedures (``spare_nearest``, ``spare_take``, ``eco_connect``), and fails
+  if the change adds, removes, moves or resizes a cell or if the router
+  leaves a marker; ``flow/final.tcl`` then writes the change's final
+  database, netlist and extraction.
 - The change is proved against its new RTL with sign-off's ``equiv`` check,
   with ``files.synth`` the resynthesized netlist. Synthesis appends every
   spare to that netlist under its old name, so the spares that the change
   used must be left out of it there, or the used flop takes its RTL
   register's name. Otherwise a used spare flop is compared with its unused
-  namesake. This was not tried.
+  namesake. This was not tried with a flop.
+- ``make spare-example`` runs one such change end to end on A0
+  (``eco/spare_example``): the APB write data's bit 0 is written inverted,
+  made with the spare inverter ``spare_09_inv_0``, 6.2 um from the gate it
+  drives. Run r13t (section A trial metal-only change) records it: three
+  nets routed again, no marker, and sign-off's ``frozen`` (base layers kept),
+  ``equiv`` (against the resynthesized RTL), ``lvs``, ``drc``, ``routing``
+  and ``slack`` passed. A used gate is combinational, so ``equiv`` needs no
+  entry for it.
 
 Hand-off views
 --------------

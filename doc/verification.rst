@@ -361,3 +361,9 @@ sign-off configuration, so that the faults check repeats it on every full run.
      - run once by hand on run r10's ECO databases: on B0's (setup -10.7 ps,
        sign-off's figure) the round repaired; on A0's (+7.6 ps, +5.3 ps) it
        passed its input on unchanged. Not a ``[[fault]]`` entry
+   * - a metal-only change adds, removes, moves or resizes no cell, and the
+       router leaves no marker
+     - inside ``flow/spare_eco.tcl`` (``make spare-example``)
+     - run once by hand on A0's final database of run r13t with a change file
+       that resized the spare inverter: the stage stopped with "the change
+       moved or resized spare_09_inv_0". Not a ``[[fault]]`` entry

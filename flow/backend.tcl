@@ -41,6 +41,16 @@ proc drc_count {path} {
   return $count
 }
 
+# Takes the wires off every net of a dict (name to net), so that the next routes lay them again.
+proc destroy_wires {nets} {
+  dict for {name net} $nets {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+}
+
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* DHL* DLL* SDFL*}
 # Fill follows the threshold implant of its neighbours, so every flavour in use has its own.
 set fill_cells {}

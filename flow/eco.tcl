@@ -234,12 +234,7 @@ foreach {match name} [regexp -all -inline {net:(\S+)} [read $handle]] {
   }
 }
 close $handle
-dict for {name net} $touched {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-}
+destroy_wires $touched
 puts "eco: [dict size $touched] nets to route again"
 global_route -end_incremental -congestion_report_file $reports/${stage}_congestion.rpt
 

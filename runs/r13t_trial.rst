@@ -348,6 +348,59 @@ Frozen (outline, pins and pin order kept from A0's final database), LVS,
 equivalence, DRC, mutants and the bench passed as in r12. The record
 check passed against release 1.0.1's B0 rows.
 
+A trial metal-only change
+-------------------------
+
+A small functional change was made on A0's final database of this trial with
+a spare cell only, and signed off as a metal-only change would be
+(``eco/spare_example``, ``flow/spare_eco.tcl``, ``make spare-example``; the
+steps were run by hand here, since the working build's A0 stages are older
+than abb195b's change to the global-placement command, and ``make`` would
+have built A0 again; the wire removal of ``flow/spare_eco.tcl`` has since
+moved, unchanged, into a procedure of ``flow/backend.tcl`` that the ECO
+round shares). The change: the APB write data's bit 0 is written
+inverted (``eco/spare_example/rtl.patch``). The patched RTL was synthesized
+by the flow's synthesis (42 s). The change file puts the nearest unused
+spare inverter between the net of ``apb_pwdata[0]``'s input buffer and the
+AO21 that loads ``req_wdata[0]``:
+
+::
+
+   spare eco: spare_09_inv_0 is the nearest unused inv to (97.04, 38.20) um, 6.2 um away
+   spare eco: spare_09_inv_0/A to net7291 (was spare_09_low)
+   spare eco: net spare_eco_pwdata0 made
+   spare eco: _079977_/A1 to spare_eco_pwdata0 (was net7291)
+   spare eco: spare_09_inv_0/Y to spare_eco_pwdata0 (was open)
+   spare eco: 3 nets to route again: spare_09_low net7291 spare_eco_pwdata0
+
+The detailed router took 27 minutes on eight threads at 21 GB, since it
+reads the whole design, and ended with no marker (41 violations after its
+first pass, none after its fourth). ``flow/final.tcl`` then added no fill and
+gave +25.8 ps setup and +14.9 ps hold on the extraction. ``signoff run
+eco/spare_example/icc_spare.toml --only frozen,equiv,lvs,drc,routing,slack``:
+
+::
+
+   PASS  equiv        6 of 6 items passed, 130 s
+   PASS  frozen       4 of 4 items passed, 138 s
+   PASS  slack        36 of 36 items passed, 142 s
+   PASS  lvs          7 of 7 items passed, 226 s
+   PASS  routing      5 of 5 items passed, 363 s
+   PASS  drc          3 of 3 items passed, 586 s
+   SIGNOFF PARTIAL icc_spare (not signed off): 6 passed; not run: ...
+
+``frozen`` kept the base layers (the same cells in the same places, fill
+included), the outline, the pins and the pin order against A0's final
+database. Two runs on bad inputs: the same sign-off configuration with A0's
+unchanged synthesized netlist failed ``equiv`` on the changed register
+(``fail registers: 1 of 5853 registers' next states differ from the
+synthesised netlist: req_wdata[0]``), and a change file that resized the
+spare inverter stopped the stage (``spare eco: the change moved or resized
+spare_09_inv_0``). The APB path has nanoseconds to spare, so the trial says
+nothing about a gate's cost on a lane path (design review S1), and no spare
+flop was used (S5). The bench and the other checks were not run on the
+changed design.
+
 Not run or not checked
 ----------------------
 
@@ -355,7 +408,8 @@ Not run or not checked
   was, in the same build folder.
 - A second build or a fresh clone: the trial was built in the working
   build folder, over stages of earlier tries.
-- A trial metal-only change on a spare cluster (design review S1, S2 and S5).
+- A metal-only change on a lane path or with a spare flop (design review
+  S1 and S5); the trial above used one inverter on an APB path.
 - The placement and tree checkpoints of A0 and B0 are one file at four, six
   and eight threads (``4_place.odb`` and ``5_cts.odb`` digests in
   ``reports/stage_times.txt``), which is all that was compared between

@@ -28,7 +28,10 @@ placement blockage there for global placement (doc/floorplan.rst, section
 Notch corner screen; B0 only), B0's second build routed and gave SIGNOFF
 PASS (31 passed, without `--record`), with setup +25.8 ps, hold +6.0 ps,
 17.3 ps of clock-pin slew at TT and port registers within 16.0 ps of the
-mean. Release 1.1 will be declared from one uninterrupted run of both
+mean. A trial metal-only change on A0's final layout of r13t (one spare
+inverter, `make spare-example`) passed sign-off's frozen check with the base
+layers kept, equiv against its resynthesized RTL, lvs, drc, routing and
+slack. Release 1.1 will be declared from one uninterrupted run of both
 variants. The rest of this section gives release 1.0.1.
 
 Release 1.0.1 is declared at commit 800c15d, from run r12
@@ -180,7 +183,13 @@ it. Run one B0 target at a time, because each runs a second make on the same
 stages. Both variants keep back 15% of M4 to M7 from the global router
 (`UPPER_LAYER_ADJUSTMENT`; A0 kept a quarter until release 1.1), including M6, the
 only layer that crosses the macros from east to west. Synthesis appends 65 clusters of spare cells to the netlist (`flow/spares.tcl`),
-and global placement starts with them fixed at their sites. The tree stage
+and global placement starts with them fixed at their sites. B0's global
+placement holds the band's top rows at the notch's inner corner to 80% of
+their sites (`CORNER_SCREEN`; A0 100, none laid). `make spare-example` makes
+a small functional change on A0's final layout with a spare inverter
+(`eco/spare_example`, `flow/spare_eco.tcl`) and signs off the checks that
+judge a metal-only change (frozen with the base layers kept, equiv against
+the resynthesized RTL, lvs, drc, routing, slack). The tree stage
 moves every clock buffer with a load beyond its reach (25 um to a clock pin,
 70 um to a tree buffer) among its loads, splitting it where they do not fit,
 gives each macro clock gate a buffer of its own, and fails beyond those
@@ -234,4 +243,5 @@ input database and names the first step whose result differs.
 | doc/ | plan, interface, floorplan, integration, model, verification, design review |
 | runs/ | run table and records |
 | eco/b0/ | B0's patches to A0's RTL, model and testbench, and its design file |
+| eco/spare_example/ | a trial metal-only change on A0's spare cells: RTL patch, change file, design file, sign-off configuration |
 | tests/ | the project's own simulations (four-state, scan flush); `tests/cases/` holds the planted faults |
