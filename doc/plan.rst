@@ -994,6 +994,11 @@ Release 1.1 changes the layout of both variants, not their RTL.
   gate delay after the registers. The targets at sign-off are a worst
   clock-pin slew of 45 ps at TT and every port register within 30 ps of the
   mean arrival.
+- B0's notch corner. With the spare cells, B0's placement packed lane
+  registers into the band's top rows beside the notch's inner corner, where
+  the grid takes horizontal tracks, and global route was left one track
+  short there. B0's global placement holds those rows to 80% of their sites
+  (floorplan note, section Notch corner screen); A0 needs no such screen.
 
 B0
 --
