@@ -470,7 +470,7 @@ and those at the macros rest on the typical-only view.
        splits the same way, taken from the deepest level up, so that each
        driver sees where its loads went.
      - the tree stage's clock tree check (no load beyond its reach) in both
-       variants, trial run r13t and the release run
+       variants, trial run r13t and release run r13
    * - S1
      - One spare gate costs more than the lanes' margin. A fix worked as
        D' = D AND Q (the spare AO21 with B low, an inverter and a spare flop)
@@ -485,8 +485,9 @@ and those at the macros rest on the typical-only view.
        35 to 80 ps at SS, that a change must land on a path with 80 ps to
        spare, and that a term on a lane path is added one stage earlier or
        registered in a spare flop.
-     - not covered by a run. No trial metal-only change was made on a routed
-       database
+     - not covered by a run. The one trial metal-only change (run r13t,
+       ``make spare-example``) used a spare inverter on an APB path with
+       nanoseconds to spare, not a lane path
    * - S2
      - The integration notes' procedure stopped at its first step, because a
        pin on a dont_touch net cannot be disconnected (ODB-0372 on
@@ -517,7 +518,8 @@ and those at the macros rest on the typical-only view.
      - minor
      - The floorplan note says that the one-point rule binds B0 (56%) and
        gives A0's figure against the 52.9% at which its outline was frozen.
-     - ``make check-final`` and ``make b0-check-final`` in the release run
+     - ``make check-final`` and ``make b0-check-final`` in release run r13
+       (A0 53.5%, B0 56.1%)
    * - S5
      - For a metal-only change, sign-off's ``equiv`` takes the resynthesized
        netlist as ``files.synth``. Synthesis appends all spares to it under
@@ -569,4 +571,4 @@ global route.
        corner screen). The rows then held 52.2%, and global route left no
        congested gcell.
      - the global-route stage's congestion check in B0, trial run r13t
-       (second B0 build, signed off) and the release run
+       (second B0 build, signed off) and release run r13 (both clones)

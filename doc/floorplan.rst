@@ -249,7 +249,8 @@ for global placement: from 6 um west to 14 um east of the core's corner and
 placement fills a fifth of the sites there with fixed dummies; legalization
 and the later stages do not see it. With it, B0's global route left no
 congested gcell and ended at +20.6 ps setup and +11.3 ps hold after repair
-(run r13t, second B0 build). A0 lays none, since its corner rows stand at
+(run r13t, second B0 build; release run r13 gave the same step digests and
+figures in both of its clones). A0 lays none, since its corner rows stand at
 the other rows' density.
 
 Rows and taps
@@ -332,7 +333,8 @@ total                                                   65
 So every register of the logic has a cluster within 24 um. The 65 clusters hold 1,105 cells, 1.8% of the placed
 cells, and 129 um², which adds 0.9 points of utilization over the free
 14,487 um² (A0 about 53.4% and B0 about 56.6%, estimated from the layouts
-of release 1.0.1; A0's trial layout in run r13t has 53.5%). The one-point rule of the frozen outline binds B0, whose
+of release 1.0.1). Release 1.1 (run r13) has 53.5% in A0 and 56.1% in B0, with the
+farthest register 21.5 um (A0) and 21.2 um (B0) from a cluster. The one-point rule of the frozen outline binds B0, whose
 target is 56%. A0's outline was frozen at 52.9% with A0's own netlist, and
 A0's final check holds only the 60% ceiling.
 

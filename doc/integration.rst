@@ -4,9 +4,10 @@ ICC integration notes
 ICC is delivered as one flat hard block, ``icc``, in ASAP7. It takes the retry
 reads of all eight channel engines on two read streams, hands 4-bit LLRs to the
 soft LDPC decoder, and is set up by firmware over APB. Two variants share the
-outline, pins, port budgets and latencies. Both are signed off in release 1.0.1 (commit 800c15d, run r12,
-one uninterrupted build from a clean checkout), whose layouts equal run r11's; release 1.0 (run r09) did not
-rebuild and is superseded. B0 adds
+outline, pins, port budgets and latencies. Both are signed off in release 1.1 (commit 7310e20, run r13,
+one uninterrupted build from a clean checkout), which adds spare cells for metal-only changes (section Spare
+cells) and keeps the clock tree's buffers among their loads; releases 1.0.1 (run r12) and 1.0 (run r09) are
+superseded. B0 adds
 a lower-neighbor term to every lane, reads the state below each cell from beat
 bits 127:80 and has eight more registers. Both netlists use the cell name
 ``icc``, so the chip takes one variant at a time.
@@ -218,9 +219,10 @@ its budget.
    * - Variant
      - Static IR drop and run
    * - A0
-     - 2.65% (16.7 mV) at 67.5 mW, runs r10 to r12 (2.62% at 67.7 mW in r07 to r09)
+     - 2.66% (16.7 mV) at 67.6 mW, run r13 (2.65% at 67.5 mW in r10 to r12, 2.62% at 67.7 mW in r07 to r09)
    * - B0
-     - 2.66% (16.7 mV) on VDD and 2.45% on VSS at 68.7 mW, runs r11 and r12 (2.65% and 2.44% at 68.6 mW in r09)
+     - 2.86% (18.0 mV) on VDD and 2.33% on VSS at 68.8 mW, run r13 (2.66% and 2.45% at 68.7 mW in r11 and
+       r12, 2.65% and 2.44% at 68.6 mW in r09)
 
 Registers
 ---------
@@ -550,30 +552,41 @@ Known limits
   writes into macros              +156.6 ps   +0.7 ps
   ==============================  ==========  ==========
 
-  A0's final timing in runs r10 to r12 (equal layouts; ``build/icc/reports/8_final_path_classes.txt``,
-  the flow's figures): setup worst in coefficient store to lanes (+7.6 ps),
-  then APB bridge (+23.9 ps), history to lanes (+26.5 ps) and stream ports
-  (+33.6 ps); hold worst in the APB bridge (+5.3 ps), then the output queue
-  (+13.6 ps) and writes into macros (+14.9 ps). Sign-off gave +7.6 ps setup
-  and +5.3 ps hold.
+  A0's final timing in run r13 (release 1.1, equal to r13t;
+  ``build/icc/reports/8_final_path_classes.txt``, the flow's figures):
+  setup worst in history to lanes (+25.5 ps), then stream ports and skid
+  buffers (+26.5 ps), coefficient store to lanes (+33.2 ps), lane arithmetic
+  (+40.3 ps) and the APB bridge (+51.6 ps); hold worst on a scan shift path
+  between two coefficient write registers (+14.9 ps), every other class at
+  +15.0 ps or more. Sign-off gave +25.5 ps setup and +14.8 ps hold. In
+  release 1.0.1 (runs r10 to r12) setup was worst in coefficient store to
+  lanes (+7.6 ps) and hold in the APB bridge (+5.3 ps).
 
-  B0's final timing (runs r11 and r12, equal layouts, ``build/b0/reports/8_final_path_classes.txt``,
-  worst of each class among the 20 worst endpoints over 120 and 80 reported
-  paths; a class not among the 20 shows its worst reported path):
+  B0's final timing in run r13 (release 1.1, equal to r13t's second build;
+  ``build/b0/reports/8_final_path_classes.txt``, worst of each class among
+  the 20 worst endpoints over 120 and 80 reported paths; a class not among
+  the 20 shows its worst reported path; blank where the report lists none):
 
   ==============================  ==========  ==========
-  Class (B0, r11 and r12)         setup SS    hold FF
+  Class (B0, r13)                 setup SS    hold FF
   ==============================  ==========  ==========
-  history to lanes                +27.3 ps
-  lane arithmetic                 +33.4 ps    +13.6 ps
-  coefficient store to lanes      +35.5 ps
-  reset fan-out                   +40.7 ps
-  hazard tracker                  +48.8 ps    +14.8 ps
-  APB bridge                      +72.4 ps    +9.6 ps
-  writes into macros                          +7.4 ps
+  history to lanes                +25.8 ps    +15.2 ps
+  APB bridge                      +28.3 ps    +15.5 ps
+  lane arithmetic                 +29.2 ps    +6.0 ps
+  reset fan-out                   +32.8 ps
+  coefficient store to lanes      +35.2 ps    +15.0 ps
+  stream ports and skid buffers               +14.6 ps
+  writes into macros                          +15.0 ps
+  coefficient store                           +15.0 ps
   output queue                                +15.0 ps
-  history groups and update                   +15.1 ps
+  history groups and update                   +15.2 ps
   ==============================  ==========  ==========
+
+  B0's hold at +6.0 ps is a scan shift path, lane 15's
+  ``combined_product_e4[10]`` into lane 0's ``back_coef_e3[4]``, whose
+  capture clock comes 24.7 ps later. In release 1.0.1 (runs r11 and r12) B0
+  was worst in history to lanes for setup (+27.3 ps) and in writes into
+  macros for hold (+7.4 ps).
 
 - B0 takes eight coupling classes, where A0 has 16, to fit A0's outline. It
   synthesizes to 52,545 logic cells and 6,600.8 um² of cells, 5.1% more cell
@@ -581,7 +594,8 @@ Known limits
   frozen outline until B0 is placed and routed (ICC design plan, section B0,
   Size). B0's layout of release 1.0 (run r09) had 8,029 um² of cells, 55.4%,
   and signed off with setup +25.7 ps at SS and hold +5.1 ps at FF; release
-  1.0.1's layout (r11 and r12) has 8,063 um², 55.7%, setup +27.3 ps and
-  hold +7.4 ps. B0's final floorplan check
+  1.0.1's layout (r11 and r12) had 8,063 um², 55.7%, setup +27.3 ps and
+  hold +7.4 ps, and release 1.1's (r13), with the spare cells, has
+  8,132.5 um², 56.1%, setup +25.8 ps and hold +6.0 ps. B0's final floorplan check
   (``make b0-check-final``) fails when utilization lies more than one point
   from 56%.

@@ -983,7 +983,10 @@ Release 1.1 changes the layout of both variants, not their RTL.
   written into the synthesized netlist, fixed at their sites before global
   placement, inputs tied low and outputs open, and the spare flops take no
   clock. The floorplan note derives the pattern, and the integration notes
-  say how a metal-only change uses them.
+  say how a metal-only change uses them. In release 1.1 (run r13) the
+  farthest register lies 21.5 um from a cluster in A0 and 21.2 um in B0,
+  and the spares are 1.8% of A0's 61,252 placed cells and 1.7% of
+  B0's 64,936.
 - Clock leaves. The last two levels of the ``clk`` tree stand among their
   loads. A clock pin takes its edge from at most 25 um of wire and a tree
   buffer its input from at most 70 um, and the tree stage fails beyond either
@@ -993,7 +996,9 @@ Release 1.1 changes the layout of both variants, not their RTL.
   BUFx12 of its own from the nearest branch net, so the macro is clocked one
   gate delay after the registers. The targets at sign-off are a worst
   clock-pin slew of 45 ps at TT and every port register within 30 ps of the
-  mean arrival.
+  mean arrival. Release 1.1 (run r13) signed off A0 at 20.8 ps and 16.5 ps and
+  B0 at 17.3 ps and 16.0 ps (release 1.0.1: 54.3 ps and 37.5 ps, 41.5 ps and
+  26.4 ps).
 - B0's notch corner. With the spare cells, B0's placement packed lane
   registers into the band's top rows beside the notch's inner corner, where
   the grid takes horizontal tracks, and global route was left one track

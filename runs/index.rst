@@ -202,3 +202,19 @@ with taps, ties and buffers, without fill.
      - none (no congested cells; 5.0%)
      - 0 router markers; DRC deck clean
      - 8,133
+   * - `r13 <r13_release_run.rst>`_ release 1.1 at 7310e20, A0 (layout equal to r13t's)
+     - final, GDS, views, full sign-off with ``--record`` and ``--release`` (PASS)
+     - +25.5 (sign-off)
+     - 0
+     - +14.8 (func and shift FF)
+     - none (no congested cells; 3.4%)
+     - 0 router markers; DRC deck clean
+     - 7,744
+   * - `r13 <r13_release_run.rst>`_ release 1.1 at 7310e20, B0
+     - final, GDS, views, full sign-off with ``--record`` and ``--release`` (PASS)
+     - +25.8 (sign-off)
+     - 0
+     - +6.0 (func and shift FF)
+     - none (no congested cells; 5.0%)
+     - 0 router markers; DRC deck clean
+     - 8,132

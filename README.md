@@ -10,73 +10,54 @@ rows. The block is flat in ASAP7 at 1.06 GHz, with APB on its own 100 MHz
 clock. Variant A0 is the design as first specified; B0 adds a lower-neighbor
 term in A0's frozen outline and pins, as a patch set in `eco/b0/`.
 
-![A0's final layout of release 1.0.1, cells coloured by unit (run r10; r11 and r12 give the same file), drawn by `make unit-picture`](runs/pictures/r10_a0_units.png)
+![A0's final layout of release 1.1, cells coloured by unit, spare cells in black (run r13, whose picture is r13t's file byte for byte), drawn by `make unit-picture`](runs/pictures/r13t_a0_units.png)
 
 ## Targets and results
 
-Release 1.1 is in progress on main, and is not signed off. It adds spare
-cells for metal-only changes to both variants (65 clusters of 17 cells on a
-24 um grid over every logic region; doc/floorplan.rst, section Spare cells) and
-keeps the clock tree's buffers among their loads. Trial run r13t
-(runs/r13t_trial.rst) built A0 with both to the GDS: sign-off passed every
-check but `record` (wire length 2.4% over release 1.0.1's row of
-`runs/signoff.csv`), with setup +25.5 ps, hold +14.8 ps, 20.8 ps of
-clock-pin slew at TT and port registers within 16.5 ps of the mean. B0's
-first trial build stopped in global route on one gcell at the notch's inner
-corner, where its placement had packed lane registers; with a partial
-placement blockage there for global placement (doc/floorplan.rst, section
-Notch corner screen; B0 only), B0's second build routed and gave SIGNOFF
-PASS (31 passed, without `--record`), with setup +25.8 ps, hold +6.0 ps,
-17.3 ps of clock-pin slew at TT and port registers within 16.0 ps of the
-mean. A trial metal-only change on A0's final layout of r13t (one spare
-inverter, `make spare-example`) passed sign-off's frozen check with the base
-layers kept, equiv against its resynthesized RTL, lvs, drc, routing and
-slack. Release 1.1 will be declared from one uninterrupted run of both
-variants. The rest of this section gives release 1.0.1.
-
-Release 1.0.1 is declared at commit 800c15d, from run r12
-(runs/r12_release_run.rst): a fresh clone with an empty `build/` ran one
+Release 1.1 is declared at commit 7310e20, from run r13
+(runs/r13_release_run.rst): a fresh clone with an empty `build/` ran one
 uninterrupted `make -j 2 signoff SIGNOFF_ARGS=--record`, in which A0 and B0
 each gave SIGNOFF PASS, and then `signoff run --release` on that build gave
-SIGNOFF PASS for A0 (30 passed) and for B0 (31 passed). Both layouts are
-byte for byte those of run r11 (271df01): the same final DEF and netlist,
-and the same GDS once both are written without time stamps. The table
-gives r12's sign-off figures.
+SIGNOFF PASS for A0 (30 passed) and for B0 (31 passed). Release
+1.1 adds spare cells for metal-only changes to both variants (65 clusters of
+17 cells on a 24 um grid over every logic region; doc/floorplan.rst, section
+Spare cells) and keeps the clock tree's buffers among their loads, which
+took the worst clock-pin slew at TT from 54.3 ps to 20.8 ps in A0 and
+the worst port register from 37.5 ps to 16.5 ps from the mean. B0's
+global placement keeps the band's top rows at the notch's inner corner to
+80% of their sites (doc/floorplan.rst, section Notch corner screen). A
+second fresh clone of 7310e20 matched the first through global route for
+both variants. The table gives r13's sign-off figures, and release 1.0.1's
+where the release changed them.
 
-Release 1.0 (commit 6ca1954, run r09) rested on one build put together at
-three commits, and a clean rebuild of it stopped in A0's global route with
-setup -32.8 ps and 13 congested gcells over the coefficient macro
-`u_coef.u_sram_lateral`. Run r10 (runs/r10_release_run.rst) found where
-builds parted (the cell mirroring late in the clock-tree stage's OpenROAD
-run, which now runs in a process of its own) and gave M6 over the macros
+Release 1.0.1 (commit 800c15d, run r12, runs/r12_release_run.rst) is
+superseded. Its layouts had no spare cells, and A0's clock-pin slew and port
+skew stood closest to their limits, set by tree buffers up to 79 um from the
+loads that they drove. Release 1.0 (commit 6ca1954, run r09) rested on one
+build put together at three commits, and a clean rebuild of it stopped in
+A0's global route. Runs r10 and r11 (runs/r10_release_run.rst,
+runs/r11_release_run.rst) removed the causes: the tree stage's cell
+mirroring runs in a process of its own, M6 over the coefficient macros has
 room (at most 15% kept back, and the global-route stage fails when more than
-5% of the M6 gcells over the coefficient macros are full); A0 signed off
-there, and B0 missed setup by 10.7 ps. Run r11 (runs/r11_release_run.rst)
-found that B0's ECO had swapped pins while the wires that it read back
-ended at the old pins, hiding 74 ps of wire; the ECO's setup passes now
-only resize, and two more ECO rounds extract the round before and repair
-where it misses setup or hold. In r11 both variants met every check, and
-B0's sign-off failed only on a stale row of `signoff/pending`, removed
-before r12.
+5% of its gcells there are full), and the ECO's setup passes only resize,
+with two more ECO rounds that extract the round before and repair again.
 
-| Target | Specification | A0 (r12, 800c15d; equal to r10 and r11) | B0 (r12, 800c15d; equal to r11) |
+| Target | Specification | A0 (r13, 7310e20) | B0 (r13, 7310e20) |
 |---|---|---|---|
-| Core clock at SS, setup | 943 ps, 28 ps uncertainty, 5% OCV | +7.6 ps (sign-off, extracted) | +27.3 ps (sign-off, extracted) |
-| Hold at FF | 10 ps uncertainty | +5.3 ps (func and shift) | +7.4 ps (func and shift) |
+| Core clock at SS, setup | 943 ps, 28 ps uncertainty, 5% OCV | +25.5 ps (sign-off, extracted; 1.0.1: +7.6) | +25.8 ps (sign-off, extracted; 1.0.1: +27.3) |
+| Hold at FF | 10 ps uncertainty | +14.8 ps (func and shift; 1.0.1: +5.3) | +6.0 ps (func and shift; 1.0.1: +7.4) |
 | Throughput | 1,024 cycles a codeword | 1,024 (workload and lone stream) | 1,024 (workload and lone stream) |
-| Cells | about 50,000 (A0), 54,000 (B0) | 49,601 logic, 54,197 synthesized, 61,219 placed | 51,963 logic, 56,033 synthesized, 64,897 placed |
+| Cells | about 50,000 (A0), 54,000 (B0) | 50,446 logic, 55,237 synthesized, 61,252 placed, of which 1,105 spare cells (1.8%) | 52,808 logic, 57,073 synthesized, 64,936 placed, of which 1,105 spare cells (1.7%) |
+| Spare cells | a cluster within reach of every register | 65 clusters of 17 on a 24 um grid over every logic region; farthest register 21.5 um from a cluster (limit 24) | the same 65 clusters; farthest register 21.2 um |
 | Coupling classes | 8 to 16 | 16 | 8 |
-| Utilization over the L less macros | 52% (A0), about 56% (B0) | 52.5% | 55.7% |
+| Utilization over the L less macros | 52% (A0), about 56% (B0) | 53.5% (spare cells 0.9 points) | 56.1% |
 | Die area | at most 47,345 um2 | 47,344.6 um2 | same outline (frozen check passed) |
-| SLVT share | at most 28% of cells | 10.3% | 11.0% |
-| Port budgets | streams 470 ps, LLR 330 ps, APB 5 ns | met; worst port register 37.5 ps from the mean (window 47.2) | met; 26.4 ps from the mean |
-| Clock-pin slew at TT | at most 60 ps | 54.3 ps | 41.5 ps |
-| Release 1.1: clock-pin slew at TT | at most 45 ps | 20.8 ps (r13t, sign-off) | 17.3 ps (r13t second build, sign-off) |
-| Release 1.1: port registers from the mean | within 30 ps | 16.5 ps (r13t, sign-off) | 16.0 ps (r13t second build, sign-off) |
-| Release 1.1: spare cells | a cluster near every register | 65 clusters of 17 (1,105 cells, 1.8% of 61,252 placed), 24 um grid, farthest register 21.5 um (r13t) | the same 65 clusters (1.7% of 64,936 placed), farthest register 21.2 um (r13t second build) |
-| Release 1.1: setup and hold at sign-off | no worse than release 1.0.1 | +25.5 ps, +14.8 ps (r13t) | +25.8 ps, +6.0 ps (r13t second build; 1.5 and 1.4 ps short of r12) |
+| SLVT share | at most 28% of cells | 10.4% | 10.3% |
+| Port budgets | streams 470 ps, LLR 330 ps, APB 5 ns | met; worst port register 16.5 ps from the mean (window 47.2 ps; 1.0.1: 37.5) | met; 16.0 ps from the mean (1.0.1: 26.4) |
+| Port registers from the mean (release 1.1) | within 30 ps | 16.5 ps | 16.0 ps |
+| Clock-pin slew at TT | at most 60 ps; release 1.1: 45 ps | 20.8 ps (1.0.1: 54.3) | 17.3 ps (1.0.1: 41.5) |
 | Signals on M1 to M7 | M7 top | M2 to M7 | M2 to M7 |
-| Static IR drop | 3% per rail | 2.65% (16.7 mV) at 67.5 mW | 2.66% (16.7 mV) at 68.7 mW |
+| Static IR drop | 3% per rail | 2.66% (16.7 mV) at 67.6 mW | 2.86% (18.0 mV) at 68.8 mW |
 | DRC, LVS | clean | deck clean, LVS passed, no router marker | deck clean, LVS passed, no router marker |
 | Coverage | 90% lines and branches | 98.7% and 98.6% | 100% and 100% |
 | Mutants | 85% of 30, 70% of 20 in control | 90% and 85% | 86.7% and 85% |
@@ -84,20 +65,23 @@ before r12.
 ## What is closed and what is open
 
 Closed: the specifications of A0 and B0 (doc/plan.rst, doc/interface.rst),
-the design review with B0's rows (doc/design_review.rst), the Murphi models
-(`make model`), the A0 RTL with all 18 macros (frozen at 62be087), the
-testbench, the constraints by mode, and the flow from RTL to GDS under make:
-synthesis, scan swap and stitching, floorplan with the notch keep-out, grid,
-placement, clock tree with port registers held near the mean arrival, global
-and detailed route, a scripted ECO on the extracted route, final, GDS, the
-hand-off views and pictures, and release 1.0.1: A0 and B0 signed off with
-`--release` on one uninterrupted build of 800c15d from a clean checkout
-(r12). Release 1.0 (r09, 6ca1954) signed off both but did not rebuild.
-The own checks (four-state,
-macro activity, scan flush on the final netlist, floorplan, clock window) pass
-and were each seen to fail on a planted input (doc/verification.rst). B0's
-RTL, model and bench patches pass sign-off's function checks in CI. B0's
-closure took three layout attempts (r07, r08) and then an ECO step
+the design review with B0's rows and those of release 1.1
+(doc/design_review.rst), the Murphi models (`make model`), the A0 RTL with
+all 18 macros (frozen at 62be087), the testbench, the constraints by mode,
+and the flow from RTL to GDS under make: synthesis with the spare cells,
+scan swap and stitching, floorplan with the notch keep-out, grid, placement
+around the fixed spare clusters, clock tree with its buffers among their
+loads and port registers held near the mean arrival, global and detailed
+route, a scripted ECO on the extracted route, final, GDS, the hand-off views
+and pictures, a scripted metal-only change on the spare cells (`make
+spare-example`, tried on A0), and release 1.1: A0 and B0 signed off with
+`--release` on one uninterrupted build of 7310e20 from a clean checkout
+(r13). Releases 1.0.1 (r12, 800c15d) and 1.0 (r09, 6ca1954) are superseded.
+The own checks (four-state, macro activity, scan flush on the final netlist,
+floorplan with the spare-cell pattern, clock tree, clock window) pass and
+were each seen to fail on a planted input (doc/verification.rst). B0's RTL,
+model and bench patches pass sign-off's function checks in CI. B0's closure
+took three layout attempts (r07, r08) and then an ECO step
 (`flow/eco_far_sinks.tcl`, `flow/eco_routed.tcl`): far clock sinks moved to
 a nearer leaf, slow nets split, setup and hold repaired in passes on the
 extracted wires, and the router kept off the notch edges' last tracks; from
@@ -105,39 +89,38 @@ r10 on A0's ECO takes the same routed repair.
 
 Open:
 
-- Release 1.1 (spare cells and clock leaves) has no release run yet. Both
-  variants signed off in trial builds (r13t), each in the working build
-  folder over stages of earlier tries, so neither trial layout is yet the
-  committed scripts' layout byte for byte. B0's setup and hold there are
-  1.5 ps and 1.4 ps short of release 1.0.1's (the ECO repairs only below
-  zero), its static IR drop rose to 2.86% (limit 3%), and its M6 over the
-  coefficient macros is full in 4.98% of the gcells against the global-route
-  stage's bound of 5%; none of the three causes was traced.
+- B0's hold at sign-off (+6.0 ps) is 1.4 ps short of release 1.0.1's
+  (+7.4 ps), and its setup (+25.8 ps) 1.5 ps short of +27.3 ps. The
+  worst hold endpoint is a scan shift path from lane 15 to lane 0 whose
+  capture clock comes 24.7 ps later; the ECO repairs setup and hold only
+  below zero, so it takes neither back up. Both meet their limits.
+- B0's static IR drop is 2.86% against the 3% limit (1.0.1: 2.66%), with
+  the same average drop (13.4 mV); the worst point moved to another tree
+  buffer at the same row end (runs/r13_release_run.rst). Why that spot
+  drops 1.3 mV more was not traced.
+- B0's M6 over the coefficient macros is full in 404 of 8,120 gcells after
+  global route (4.98%), two gcells inside the global-route stage's bound of
+  5%. More of the macros' read data and of the logic's nets cross
+  `u_coef.u_sram_lateral` on M6 than in release 1.0.1 (r13's record); why
+  the placement routes them that way was not traced.
+- Metal-only changes were tried once, with one spare inverter on an APB
+  path. A change on a lane path (where one gate costs 35 to 80 ps) and one
+  with a spare flop were not tried (doc/design_review.rst, S1 and S5).
 - The flow gives one layout, but not one file at every stage. Two clones of
   one commit give byte-identical checkpoints up to the clock tree and equal
-  step digests through global route. From global route on their databases
-  differ in bytes (r10 traced the first difference to the masters'
-  pin-access data), while the logs, reports, DEF and netlists agree:
-  A0's final DEF and netlist are one file in r10, r11 and r12, and B0's in
-  both clones of r11 and in r12. The second clone of 800c15d matched the
-  first through global route for both variants; it then built A0 to the GDS, whose final
-  netlist, DEF and GDS are the first clone's byte for byte. B0 was not
-  routed there. Which bytes differ, and why, was not traced further.
-- The GDS of r11 and earlier carries KLayout's write time in its date
-  fields; from 8c463ad the flow writes none, and the GDS of all builds of
-  each variant are then one file. The SPEF files differ between builds in
-  their `*DATE` line.
-- A0's clock-pin slew (54.3 ps at TT, limit 60) and port skew (37.5 ps,
-  window 47.2 ps) in release 1.0.1 came from clock tree buffers that stood
-  up to 79 um from the loads they drive. The tree stage now keeps them among
-  their loads, and A0's trial gave 20.8 ps and 16.5 ps at sign-off (r13t);
-  release 1.0.1 itself is unchanged.
-- The release runs r10 to r12 were made on one machine, an Intel Xeon
-  with AVX-512; no stage after the tree was compared with an AMD machine
-  of the project's kind.
-- The hand-off views are built by make and listed with checksums in r10, r11 and r12, but
-  no `[[rebuilt]]` entry compares them with committed copies, since the
-  requirements keep them out of the repository.
+  step digests and reports through global route, while their global-route
+  databases differ in bytes (r10 traced the first difference to the
+  masters' pin-access data). A0's final DEF, netlist and GDS in r13 are the
+  trial r13t's byte for byte, as A0's were in r10 to r12; which bytes differ
+  in the databases, and why, was not traced. The second clone of 7310e20
+  was built through global route only.
+- The SPEF files differ between builds in their `*DATE` line.
+- The release runs r10 to r13 were made on one machine, an Intel Xeon with
+  AVX-512; no stage after the tree was compared with an AMD machine of the
+  project's kind.
+- The hand-off views are built by make and listed with checksums in r10 to
+  r13, but no `[[rebuilt]]` entry compares them with committed copies,
+  since the requirements keep them out of the repository.
 - The macro's Liberty is typical only, so paths at the macros, power and IR
   drop are estimates.
 
@@ -165,7 +148,7 @@ own, since sign-off takes the two in separate runs. Stages keep checkpoints in
 changes. `THREADS` (default 8) pins the thread count of each OpenROAD run and
 `B0_THREADS` that of B0's (default `THREADS`). They are part of every
 stage's command, so another value rebuilds from the first OpenROAD stage. The
-release runs r10, r11 and r12 used 8 for both, and CI uses 4 so that both flows fit beside the two
+release runs r10 to r13 used 8 for both, and CI uses 4 so that both flows fit beside the two
 function runs.
 
 B0 is an ECO on the frozen A0 RTL, which stays as it is; the flow's scripts
