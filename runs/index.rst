@@ -210,7 +210,7 @@ with taps, ties and buffers, without fill.
      - none (no congested cells; 3.4%)
      - 0 router markers; DRC deck clean
      - 7,744
-   * - `r13 <r13_release_run.rst>`_ release 1.1 at 7310e20, B0
+   * - `r13 <r13_release_run.rst>`_ release 1.1 at 7310e20, B0 (layout equal to r13t's second build)
      - final, GDS, views, full sign-off with ``--record`` and ``--release`` (PASS)
      - +25.8 (sign-off)
      - 0
