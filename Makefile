@@ -34,6 +34,7 @@ include flow/scan.mk
 include flow/backend.mk
 include flow/b0.mk
 include flow/spare_example.mk
+include flow/metal_eco.mk
 include model/model.mk
 
 clean:

@@ -15,6 +15,14 @@ beat. Text and table rows marked B0 apply to B0 only. All other text applies
 to both variants, and without the B0 text it is the whole of A0. B0 keeps A0's
 ports, port budgets, latencies and throughput.
 
+Release 1.2 adds two metal revisions, A1 of A0 and B1 of B0, whose LLR range
+is symmetric, -7 to +7, so that each LLR reads as a sign and a 3-bit
+magnitude. Wherever A0 or B0 returns -8 (4'b1000), whether the sum saturated
+low or the rounded sum is exactly -8, A1 and B1 return -7 (4'b1001). Text
+marked A1 and B1 applies to them only. In all else A1 is A0 and B1 is B0:
+ports, registers (``ID`` included), tags, order, handshake, latency and
+throughput.
+
 Ports
 -----
 
@@ -273,7 +281,8 @@ An LLR beat moves out at a rising ``clk`` edge at which ``llr_valid`` and
    * - Bits
      - Field
    * - ``llr_data[4i+3:4i]``
-     - LLR of lane i, two's complement, -8 to +7
+     - LLR of lane i, two's complement. A0 and B0: -8 to +7. A1 and B1: -7
+       to +7
    * - ``llr_tag[9:0]``
      - word of the beat
    * - ``llr_tag[12:10]``
@@ -377,7 +386,7 @@ infinity.
      - ``BASE[32 page + 4 state + soft]``, signed 6 bits, with page 3 taken
        as 2
    * - LLR
-     - min(max(base + corr, -8), 7)
+     - min(max(base + corr, -8), 7). A1 and B1: min(max(base + corr, -7), 7)
 
 Coefficients N to 15 of a row are stored and can be read back, but no class
 selects them.
@@ -387,7 +396,8 @@ rounding, so the three products are rounded once, together, and the LLR is
 saturated as in A0. With every ``LOWER`` coefficient at 0, B0 returns A0's LLR
 for every beat, whatever bits 127:80 carry. With ``LOWER0`` at 0 it returns
 A0's LLR for every cell whose state below is 0, so for every beat of an engine
-that sends no state below, whatever the other entries hold. These B0 cases
+that sends no state below, whatever the other entries hold. B1 stands to A1
+as B0 to A0. These B0 cases
 have a row of zero coefficients (bp = 0), except where lat is given.
 
 .. list-table::
@@ -429,7 +439,7 @@ have a row of zero coefficients (bp = 0), except where lat is given.
      - 255
      - -8,160
      - -127
-     - LLR -8 for every base
+     - LLR -8 for every base (B1: -7)
    * - 31
      - 0
      - 255

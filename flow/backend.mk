@@ -64,9 +64,18 @@ eco-3: eco-2-spef
 	$(call stage,$(BUILD)/7_3_eco.odb,$(BUILD)/7_2_eco.odb $(BUILD)/7_2_eco.spef $(ECO_INPUTS),\
 	  $(call ECO_ROUND,7_3_eco,7_2_eco))
 
+# A metal revision (flow/metal_eco.mk names its base's build in METAL_BASE) takes its final database from the
+# change on spare cells, made on the base's final database; every other build from its last ECO round.
+ifdef METAL_BASE
+FINAL_FROM := 7_4_spare
+final: spare-change
+else
+FINAL_FROM := 7_3_eco
 final: eco-3
-	$(call stage,$(BUILD)/8_final.odb,$(BUILD)/7_3_eco.odb flow/final.tcl flow/report_clocks.tcl flow/backend.tcl flow/load.tcl $(ICC_SDC),\
-	  ICC_FINAL_INPUT=$(BUILD)/7_3_eco.odb $(OPENROAD) flow/final.tcl)
+endif
+final:
+	$(call stage,$(BUILD)/8_final.odb,$(BUILD)/$(FINAL_FROM).odb flow/final.tcl flow/report_clocks.tcl flow/backend.tcl flow/load.tcl $(ICC_SDC),\
+	  ICC_FINAL_INPUT=$(BUILD)/$(FINAL_FROM).odb $(OPENROAD) flow/final.tcl)
 
 # The 20 worst setup and hold endpoints of the final timing, grouped by the unit they run between.
 path-classes: final

@@ -23,6 +23,20 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
 }
 
+# Spare clusters: each cluster's region, from the sites that placed it (flow/spares.tcl), and its cells before the
+# change, so that the report can say what was used and what is left.
+source [file join [file dirname [info script]] notch.tcl]
+source [file join [file dirname [info script]] spares.tcl]
+set cluster_regions {}
+set cluster 0
+foreach site [spare_sites $block] {
+  dict set cluster_regions [format %02d $cluster] [lindex $site 0]
+  incr cluster
+}
+if {$cluster != $spare_clusters} {
+  error "spare eco: the floorplan gives $cluster cluster sites, the plan $spare_clusters"
+}
+
 # PROCEDURES FOR THE CHANGE FILE
 # Nets whose pins change are routed again; the spare low nets whose dont_touch was cleared get it back.
 set touched {}
@@ -60,6 +74,47 @@ proc spare_nearest {kind x y} {
   }
   puts [format "spare eco: %s is the nearest unused %s to (%.2f, %.2f) um, %.1f um away" $best $kind $x $y $best_distance]
   return $best
+}
+
+# Whether a spare cell is unused: every one of its inputs is on its cluster's low net.
+proc spare_unused {inst} {
+  if {![regexp {^spare_(\d+)_} [$inst getName] match cluster]} {
+    return 0
+  }
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && ([$iterm getNet] eq "NULL" || [[$iterm getNet] getName] ne "spare_${cluster}_low")} {
+      return 0
+    }
+  }
+  return 1
+}
+
+# The clusters, nearest first to (x, y) um, each as {cluster distance centre_x centre_y {role {unused names} ...}}.
+# A cluster's centre is the mean of its cells' centres.
+proc spare_clusters_near {x y} {
+  set cells {}
+  set sums {}
+  foreach inst [$::block getInsts] {
+    if {![regexp {^spare_(\d+)_([a-z_0-9]+?)_\d+$} [$inst getName] match cluster role]} continue
+    lassign [inst_centre $inst] cx cy
+    dict lappend sums $cluster [list $cx $cy]
+    if {[spare_unused $inst]} {
+      dict lappend cells $cluster $role [$inst getName]
+    }
+  }
+  set result {}
+  dict for {cluster points} $sums {
+    set mx [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 0}]] / [llength $points]}]
+    set my [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 1}]] / [llength $points]}]
+    set roles {}
+    if {[dict exists $cells $cluster]} {
+      foreach {role name} [dict get $cells $cluster] {
+        dict lappend roles $role $name
+      }
+    }
+    lappend result [list $cluster [expr {abs($mx - $x) + abs($my - $y)}] $mx $my $roles]
+  }
+  return [lsort -real -index 1 $result]
 }
 
 # Takes a spare into use: its dont_touch and its cluster low net's are cleared, and the net's is set again
@@ -143,4 +198,30 @@ set handle [open $reports/${stage}_summary.txt w]
 puts $handle "nets routed again [dict size $touched]: [dict keys $touched]"
 puts $handle "router markers $markers"
 close $handle
+
+# SPARES USED AND LEFT
+# Per cluster the spares that the change took, and per region and role the spares left unused.
+set used {}
+set left {}
+foreach inst [$block getInsts] {
+  if {![regexp {^spare_(\d+)_([a-z_0-9]+?)_\d+$} [$inst getName] match cluster role]} continue
+  set region [dict get $cluster_regions $cluster]
+  if {[string match tie_* $role]} continue
+  if {[spare_unused $inst]} {
+    dict incr left "$region $role"
+  } else {
+    dict lappend used $cluster [$inst getName]
+  }
+}
+set handle [open $reports/${stage}_spares.txt w]
+puts $handle "# Spares used by the change, per cluster (region, cells), and spares left unused per region and role."
+puts $handle "# Ties are not counted: a used cell's free inputs stay on its cluster's low net."
+foreach cluster [lsort [dict keys $used]] {
+  puts $handle "used cluster $cluster [dict get $cluster_regions $cluster] [lsort [dict get $used $cluster]]"
+}
+foreach key [lsort [dict keys $left]] {
+  puts $handle "left $key [dict get $left $key]"
+}
+close $handle
+puts "spare eco: [tcl::mathop::+ 0 {*}[lmap cluster [dict keys $used] {llength [dict get $used $cluster]}]] spares used in [dict size $used] clusters, see $reports/${stage}_spares.txt"
 write_db $build/$stage.odb
