@@ -33,7 +33,6 @@ include flow/flow.mk
 include flow/scan.mk
 include flow/backend.mk
 include flow/b0.mk
-include flow/spare_example.mk
 include flow/metal_eco.mk
 include model/model.mk
 

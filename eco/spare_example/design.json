@@ -1,88 +1,0 @@
-{
-  "top": "icc",
-  "files": [
-    "build/spare_example/src/rtl/icc_pkg.sv",
-    "build/spare_example/src/rtl/icc_sync.sv",
-    "build/spare_example/src/rtl/icc_clock_gate.sv",
-    "build/spare_example/src/rtl/icc_sram_256x128.sv",
-    "build/spare_example/src/rtl/icc_stream_in.sv",
-    "build/spare_example/src/rtl/icc_accept.sv",
-    "build/spare_example/src/rtl/icc_history_update.sv",
-    "build/spare_example/src/rtl/icc_history_group.sv",
-    "build/spare_example/src/rtl/icc_history.sv",
-    "build/spare_example/src/rtl/icc_coef.sv",
-    "build/spare_example/src/rtl/icc_lane.sv",
-    "build/spare_example/src/rtl/icc_llr_out.sv",
-    "build/spare_example/src/rtl/icc_apb.sv",
-    "build/spare_example/src/rtl/icc_bridge.sv",
-    "build/spare_example/src/rtl/icc_regs.sv",
-    "build/spare_example/src/rtl/icc.sv"
-  ],
-  "inc": [],
-  "clocks": [
-    {
-      "port": "clk",
-      "period_ns": 0.943,
-      "target_ns": 0.943
-    },
-    {
-      "port": "pclk",
-      "period_ns": 10.0,
-      "target_ns": 10.0
-    }
-  ],
-  "reset": {
-    "port": "rst_n",
-    "active": "low",
-    "sync": true
-  },
-  "more_resets": [
-    {
-      "port": "presetn",
-      "active": "low",
-      "sync": true
-    }
-  ],
-  "bench": {
-    "top": "icc_tb",
-    "files": [
-      "tb/icc_model_pkg.sv",
-      "tb/icc_tb.sv"
-    ],
-    "inc": [],
-    "seconds": 10,
-    "plusargs": [
-      "+test=workload",
-      "+test=solo",
-      "+test=hazard",
-      "+test=lanes",
-      "+test=random +seed=1",
-      "+test=random +seed=2",
-      "+test=apb",
-      "+test=reset",
-      "+test=reset +phase=sweep",
-      "+test=restart",
-      "+test=model"
-    ]
-  },
-  "spec": "doc/interface.rst",
-  "model": "tb/icc_model_pkg.sv",
-  "macros": [
-    "fakeram_256x128"
-  ],
-  "platform": "asap7",
-  "flow": {
-    "config": "flow/flow.mk",
-    "sdc": [
-      "constraints/icc_flow.sdc"
-    ]
-  },
-  "goal": {
-    "figure": "bench_codeword_cycles",
-    "claimed": 1024
-  },
-  "lineage": {
-    "kind": "own",
-    "documents": []
-  }
-}

@@ -1,77 +1,0 @@
-# Trial of a metal-only change on A0's spare cells (eco/spare_example, make spare-example): the change's
-# final layout against A0's final layout with its base layers kept, and its netlist against the resynthesized
-# RTL of the change. It is run with --only (SPARE_CHECKS in flow/spare_example.mk); the other checks are not
-# run on the changed design.
-include = "signoff/icc.limits.toml"
-design = "eco/spare_example/design.json"
-
-[files]
-synth = "build/spare_example/1_synth.v"
-odb = "build/spare_example/8_final.odb"
-gds = "build/spare_example/8_final.gds"
-
-[frozen]
-start = "build/icc/8_final.odb"
-keep = ["base_layers", "outline", "pins", "pin_order"]
-
-[[mode]]
-name = "func"
-sdc = ["constraints/icc_func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/icc_shift.sdc"]
-
-# The chip's grid feeds each rail's M9 straps at points 54 um apart, with the two rails offset by
-
-[power]
-mode = "func"
-sources.VDD = [["M9", 9.18, 27.0], ["M9", 9.18, 81.0], ["M9", 9.18, 135.0], ["M9", 63.18, 27.0], ["M9", 63.18, 81.0], ["M9", 63.18, 135.0], ["M9", 117.18, 27.0], ["M9", 117.18, 81.0], ["M9", 117.18, 135.0], ["M9", 171.18, 27.0], ["M9", 171.18, 81.0], ["M9", 171.18, 135.0], ["M9", 225.18, 27.0], ["M9", 225.18, 81.0]]
-sources.VSS = [["M9", 36.18, 27.0], ["M9", 36.18, 81.0], ["M9", 36.18, 135.0], ["M9", 90.18, 27.0], ["M9", 90.18, 81.0], ["M9", 90.18, 135.0], ["M9", 144.18, 27.0], ["M9", 144.18, 81.0], ["M9", 144.18, 135.0], ["M9", 198.18, 27.0], ["M9", 198.18, 81.0], ["M9", 252.18, 27.0], ["M9", 252.18, 81.0]]
-
-[[macro]]
-name = "fakeram_256x128"
-model = ["rtl/models/fakeram_256x128.sv"]
-
-
-[[inserted]]
-hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "Scan flops are swapped in after synthesis and the eight chains are stitched after global placement, so scan_in is read and scan_out is driven only in the layout. scan_en is 0 in functional use."
-
-[[allow]]
-what = "latch"
-names = ["scan_lockup_latch"]
-reason = "Lockup latch between the pclk flops at the head of one scan chain and its clk flops. It is transparent while pclk is low, so it holds the shifted bit through the next rising edge against skew between the two tester clocks."
-
-[[allow]]
-what = "unread_input"
-names = ["rs0_data[80]", "rs0_data[81]", "rs0_data[82]", "rs0_data[83]", "rs0_data[84]", "rs0_data[85]", "rs0_data[86]", "rs0_data[87]", "rs0_data[88]", "rs0_data[89]", "rs0_data[90]", "rs0_data[91]", "rs0_data[92]", "rs0_data[93]", "rs0_data[94]", "rs0_data[95]", "rs0_data[96]", "rs0_data[97]", "rs0_data[98]", "rs0_data[99]", "rs0_data[100]", "rs0_data[101]", "rs0_data[102]", "rs0_data[103]", "rs0_data[104]", "rs0_data[105]", "rs0_data[106]", "rs0_data[107]", "rs0_data[108]", "rs0_data[109]", "rs0_data[110]", "rs0_data[111]", "rs0_data[112]", "rs0_data[113]", "rs0_data[114]", "rs0_data[115]", "rs0_data[116]", "rs0_data[117]", "rs0_data[118]", "rs0_data[119]", "rs0_data[120]", "rs0_data[121]", "rs0_data[122]", "rs0_data[123]", "rs0_data[124]", "rs0_data[125]", "rs0_data[126]", "rs0_data[127]", "rs1_data[80]", "rs1_data[81]", "rs1_data[82]", "rs1_data[83]", "rs1_data[84]", "rs1_data[85]", "rs1_data[86]", "rs1_data[87]", "rs1_data[88]", "rs1_data[89]", "rs1_data[90]", "rs1_data[91]", "rs1_data[92]", "rs1_data[93]", "rs1_data[94]", "rs1_data[95]", "rs1_data[96]", "rs1_data[97]", "rs1_data[98]", "rs1_data[99]", "rs1_data[100]", "rs1_data[101]", "rs1_data[102]", "rs1_data[103]", "rs1_data[104]", "rs1_data[105]", "rs1_data[106]", "rs1_data[107]", "rs1_data[108]", "rs1_data[109]", "rs1_data[110]", "rs1_data[111]", "rs1_data[112]", "rs1_data[113]", "rs1_data[114]", "rs1_data[115]", "rs1_data[116]", "rs1_data[117]", "rs1_data[118]", "rs1_data[119]", "rs1_data[120]", "rs1_data[121]", "rs1_data[122]", "rs1_data[123]", "rs1_data[124]", "rs1_data[125]", "rs1_data[126]", "rs1_data[127]"]
-reason = "Reserved beat bits. A0 leaves them unread; B0 reads the state below each cell from them."
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["req_toggle", "ack_toggle"]
-modes = ["func"]
-reason = "Request and acknowledge toggles of the APB handshake, each through a two-flop icc_sync in the other domain."
-
-[[crossing]]
-scheme = "reset"
-from = ["presetn_held"]
-modes = ["func"]
-reason = "The presetn port register, followed by the core half of the bridge through its own two-flop icc_sync."
-
-[[crossing]]
-scheme = "qualified"
-from = ["req_write", "req_addr", "req_wdata"]
-to = ["access_write", "access_addr", "access_wdata"]
-modes = ["func"]
-reason = "Captured with the APB transfer and held until the acknowledge returns. The core half loads them only when the synchronized request toggle differs from its acknowledge."
-
-[[crossing]]
-scheme = "qualified"
-from = ["ack_error", "ack_rdata"]
-to = ["apb_pslverr", "apb_prdata"]
-modes = ["func"]
-reason = "Written before the acknowledge toggles and held until the next request. The APB half takes them only in the cycle in which the synchronized acknowledge completes the transfer."
