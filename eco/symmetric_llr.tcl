@@ -7,7 +7,9 @@
 # buffers after it, to the data input of the 16 queue entries' load muxes. Those inverter outputs (the roots) are
 # found by query from the queue side. Per lane a spare NOR2 gives ~b2 & ~b1 and a spare AO21 gives the new bit 0,
 # which takes over every load of bit 0's root; where the nearest cluster's AO21 is taken, its AOI21 and an INV
-# stand in. The E5 registers' own outputs, which also carry the scan chains, keep their loads and wires.
+# stand in, and where no cluster near has the gates left, the next one that has them does, however far. The E5
+# registers' own outputs, which also carry the scan chains, keep their loads. The query checks structure only:
+# a bit that synthesis stored inverted would pass it, and sign-off's equivalence check is what proves the function.
 
 set lanes 16
 set entries 16

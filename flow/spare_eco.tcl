@@ -1,11 +1,15 @@
 # METAL-ONLY CHANGE ON SPARE CELLS
-# Rewires spare cells on a final database as a change file says, and routes again only the nets whose pins
-# changed, so that cells, places and fill stay as they are and only wires and vias differ (sign-off's
-# [frozen] table with base_layers kept). The procedure of the integration notes (section Spare cells):
+# Rewires spare cells on a final database as a change file says, and routes again the nets whose pins changed,
+# so that cells, places and fill stay as they are and only wires and vias differ (sign-off's [frozen] table with
+# base_layers kept). The detailed router keeps every other net's wires through its first iterations. Where a
+# violation is left after them it may take up a neighbouring net, and it can move other nets' wire ends at pins,
+# so a few other nets change too (flow/changed_nets.py lists them). The procedure of the integration notes
+# (section Spare cells):
 #   ICC_SPARE_INPUT   the final database, for A0 build/icc/8_final.odb
 #   ICC_SPARE_CHANGE  a Tcl file that makes the change with the procedures below
 #   ICC_BUILD         the build folder of the change, which gets 7_4_spare.odb and its reports; final.tcl
 #                     then takes it (ICC_FINAL_INPUT) to 8_final.odb, its DEF, netlist and extraction
+#   ICC_SPARE_CHECK_ONLY  1 stops after the change and the check of its cells, without routing or writing
 # The stage fails if the change adds, removes, moves or resizes a cell, or if the router leaves a marker.
 source [file join [file dirname [info script]] load.tcl]
 
@@ -175,6 +179,10 @@ foreach inst [$block getInsts] {
 }
 if {[dict size $before]} {
   error "spare eco: the change removed [dict keys $before]"
+}
+if {[info exists ::env(ICC_SPARE_CHECK_ONLY)] && $::env(ICC_SPARE_CHECK_ONLY)} {
+  puts "spare eco: the change keeps every cell, [dict size $touched] nets would be routed again"
+  exit 0
 }
 
 # ROUTE

@@ -1,18 +1,22 @@
 include = "signoff/icc.limits.toml"
 design = "eco/a1/design.json"
 
+# "-D netlists=icc" puts the base's netlists under this revision's bench, which must fail there.
+[vars]
+netlists = "a1"
+
 [files]
-synth = "build/a1/1_synth.v"
-odb = "build/a1/8_final.odb"
-gds = "build/a1/8_final.gds"
+synth = "build/$netlists/1_synth.v"
+odb = "build/$netlists/8_final.odb"
+gds = "build/$netlists/8_final.gds"
 
 # A1 is A0's release 1.1 layout with the symmetric LLR range made in metal alone on spare cells
 # (flow/metal_eco.mk). Cells, places, fill and the base layers must stay A0's final ones.
 [frozen]
 start = "build/icc/8_final.odb"
 keep = ["base_layers", "outline", "pins", "pin_order"]
-layers = ["M1", "V1", "M2", "V2", "M3", "V3", "M4", "V4", "M5", "V5", "M6", "V6", "M7"]
-reason = "The change rewires spare cells only. The router reaches their pins on M1 through V1 and routes signals on M2 to M7, as the first route did (flow/route.tcl); M8, M9 and V7 to V9 carry only the power grid, which stays."
+layers = ["V7", "M8", "V8", "M9", "V9"]
+reason = "The change may use M1 to M7 and V1 to V6: the router reaches the spare cells' pins on M1 through V1 and routes signals on M2 to M7, as the first route did (flow/route.tcl). The layers listed, which hold only the power mesh, must stay as the base was taped out."
 
 [[mode]]
 name = "func"
@@ -32,6 +36,22 @@ sources.VSS = [["M9", 36.18, 27.0], ["M9", 36.18, 81.0], ["M9", 36.18, 135.0], [
 [[macro]]
 name = "fakeram_256x128"
 model = ["build/a1/src/rtl/models/fakeram_256x128.sv"]
+
+# A change file that also resizes a spare must fail the change stage's cell check
+[[fault]]
+name = "change_resizes_spare"
+patch = "tests/cases/change_resizes_spare.patch"
+command = "ICC_BUILD=build/faults/spare ICC_THREADS=4 ICC_SPARE_CHECK_ONLY=1 ICC_SPARE_INPUT=build/icc/8_final.odb ICC_SPARE_CHANGE=eco/symmetric_llr.tcl KIT=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7 openroad -exit -no_init -threads 4 flow/spare_eco.tcl"
+says = "spare eco: the change moved or resized spare_00_inv_0"
+needs = ["build/icc/8_final.odb"]
+
+# A lane's bit 0 that reaches more than its queue entries must stop the change
+[[fault]]
+name = "root_extra_load"
+build = "ICC_FAULT_OUTPUT=build/icc/8_final.odb openroad -exit -no_init -threads 4 -db build/icc/8_final.odb tests/cases/root_extra_load.tcl"
+command = "ICC_BUILD=build/faults/spare ICC_THREADS=4 ICC_SPARE_CHECK_ONLY=1 ICC_SPARE_INPUT=build/icc/8_final.odb ICC_SPARE_CHANGE=eco/symmetric_llr.tcl KIT=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7 openroad -exit -no_init -threads 4 flow/spare_eco.tcl"
+says = "symmetric llr: lane 0 bit 0's root _048949_ also feeds spare_00_inv_0"
+needs = ["build/icc/8_final.odb"]
 
 [[inserted]]
 hold = { scan_en = 0 }

@@ -1,18 +1,22 @@
 include = "signoff/icc.limits.toml"
 design = "eco/b1/design.json"
 
+# "-D netlists=b0" puts the base's netlists under this revision's bench, which must fail there.
+[vars]
+netlists = "b1"
+
 [files]
-synth = "build/b1/1_synth.v"
-odb = "build/b1/8_final.odb"
-gds = "build/b1/8_final.gds"
+synth = "build/$netlists/1_synth.v"
+odb = "build/$netlists/8_final.odb"
+gds = "build/$netlists/8_final.gds"
 
 # B1 is B0's release 1.1 layout with the symmetric LLR range made in metal alone on spare cells
 # (flow/metal_eco.mk). Cells, places, fill and the base layers must stay B0's final ones.
 [frozen]
 start = "build/b0/8_final.odb"
 keep = ["base_layers", "outline", "pins", "pin_order"]
-layers = ["M1", "V1", "M2", "V2", "M3", "V3", "M4", "V4", "M5", "V5", "M6", "V6", "M7"]
-reason = "The change rewires spare cells only. The router reaches their pins on M1 through V1 and routes signals on M2 to M7, as the first route did (flow/route.tcl); M8, M9 and V7 to V9 carry only the power grid, which stays."
+layers = ["V7", "M8", "V8", "M9", "V9"]
+reason = "The change may use M1 to M7 and V1 to V6: the router reaches the spare cells' pins on M1 through V1 and routes signals on M2 to M7, as the first route did (flow/route.tcl). The layers listed, which hold only the power mesh, must stay as the base was taped out."
 
 [[mode]]
 name = "func"
