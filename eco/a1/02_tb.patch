@@ -145,7 +145,20 @@
      write_retention(-1);
      apb_write(RETENTION_ADDR + 0, 255);
      apb_write(RETENTION_ADDR + 4, 0);
-@@ -2740,6 +2827,7 @@
+@@ -2713,8 +2800,11 @@
+     wait_drain();
+ 
+     // counts saturate at 31: one word of each context committed with every cell high 36 times from a restart,
+-    // on a row with back-pattern coefficients of -16, where counts 30 and 31 round to -7 and -8
++    // on a row with back-pattern coefficients of -16 and page 2's bases at +1, where counts 30 and 31 give -6
++    // and -7 inside the symmetric range (at a base of 0 both would give -7)
+     write_row(30, {16{8'hF0}}, '0);
++    for (int n = 64; n < 96; n++)
++      apb_write(BASE_ADDR + 12'(4 * n), 32'd1);
+     for (int c = 0; c < 4; c++) begin
+       queue_beat(c % 2, c, 0, 30, 2, 0, 1, 0, random_data(100));
+       for (int i = 0; i < 36; i++)
+@@ -2740,6 +2830,7 @@
      llr_pending = 0;
      llr_last_data = '0;
      llr_last_tag = '0;
