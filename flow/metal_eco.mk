@@ -76,10 +76,15 @@ a1-synth: a1-src
 b1-synth: b1-src
 	$(B1_MAKE) synth
 
-a1: a1-synth final
+# The change's detailed route needs about 24 GB (trial run r14t), as much as B0's route, so A1's change waits for
+# B0's final database and B1's for A1's GDS, and no two routes run at once under make -j 2.
+A1_AFTER ?= b0-final
+B1_AFTER ?= a1
+
+a1: a1-synth final $(A1_AFTER)
 	$(A1_MAKE) gds
 
-b1: b1-synth b0-final
+b1: b1-synth b0-final $(B1_AFTER)
 	$(B1_MAKE) gds
 
 a1-views: a1
