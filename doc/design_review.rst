@@ -572,3 +572,191 @@ global route.
        congested gcell.
      - the global-route stage's congestion check in B0, trial run r13t
        (second B0 build, signed off) and release run r13 (both clones)
+
+Metal revisions A1 and B1
+-------------------------
+
+Cases M1 to M8 come from a review of the A1 and B1 text of the interface
+specification and the plan, the change file ``eco/symmetric_llr.tcl``, the
+RTL patch and the bench patches. They were worked on the final databases,
+netlists and extractions of A1 against A0 and of B1 against B0. Timing is
+OpenSTA on the final extraction with the project's SDC, setup at SS and hold
+at FF. The queue's write was evaluated gate by gate on the final netlists,
+and the bench figures come from the patched RTL benches of A1 and B1 built
+with Verilator from a copy of the sources.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 9 30 26
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - M1
+     - A beat whose 16 lanes all saturate low must leave with 4'b1001 in every
+       lane, whichever cluster serves a lane and however its bit 0 was
+       buffered. The D pin of each of the 1,024 LLR bits of the queue was
+       evaluated over its whole input cone with all 64 E5 registers at 4'b1000,
+       in A1's and in B1's final netlist. Every entry takes 4'b1001 in every
+       lane when written and holds its value otherwise, and the 15 other
+       register values are stored unchanged. Each D pin depends only on its own
+       lane's four E5 registers, its own entry and the write enable. The
+       clusters that serve two lanes (21, 22, 23, 53, 61 and 63 in A1, 22, 23,
+       57, 58, 61 and 63 in B1) give each lane its own NOR2 and its own AO21,
+       or AOI21 and INV, with no input shared. Three lanes in each revision (0,
+       1 and 3 in A1, 3, 4 and 5 in B1) drive all 16 entry muxes straight from
+       the spare AO21x1. In A1 that is 13.5 to 18.8 fF at 122 to 190 ps of slew
+       at SS, against the library's 320 ps. The directed beats of
+       ``test=lanes`` reach 8, 8 and 9 lanes at -7 (and 11 in B1's lower-term
+       beat), none all 16. The full A1 bench wrote the queue with all 16 E5
+       registers at -8 in 37 beats of ``test=workload``, 43 of ``test=solo``,
+       24 of ``test=restart`` and 3 of ``test=lanes``, and passed.
+     - none, the case holds
+     - None needed.
+     - ``test=workload``, ``test=solo`` and ``test=restart`` on RTL and on the
+       final netlists, sign-off's ``equiv`` on A1 and B1, trial run r14t
+   * - M2
+     - Hold at FF through the changed nets, in the functional and the scan
+       shift mode. The worst path through the ``llr_symmetric`` nets is at
+       +64.7 ps in A1 in both modes (lane 2, ``llr_e5[0]`` to
+       ``storage[14][8]``, AOI21 and INV of cluster 61), since the D pins stay
+       timed in shift. B1's is +75.6 ps (lane 11) in the functional mode, and
+       its shift mode was run for the scan steps only. From the E5 registers
+       into the queue the worst hold rose from +42.3 to +53.7 ps in A1 and from
+       +44.0 to +52.3 ps in B1. It did not rise on every path, as A1's lane 6
+       bit 0 fell from +121.7 to +112.2 ps. The E5 registers keep the same
+       loads in both revisions and, in A1, the same wires. Their scan steps
+       keep a worst hold in shift of +15.0 ps in A1 (A0 +15.0 ps) and +15.1 ps
+       in B1 (B0 +15.0 ps), each within 2 ps of its base.
+     - minor
+     - The plan says that the worst hold into the queue rises by 8 to 11 ps and
+       that single paths move by about 10 ps either way, rather than that the
+       hold only grows.
+     - sign-off's hold check at FF in the func and shift modes, trial run
+       r14t
+   * - M3
+     - Setup at SS through the changed nets, against the plan's 35 to 80 ps for
+       a spare gate with its detour. In A1 the worst path through the change is
+       lane 9 at +357.4 ps (``llr_e5[3]`` to ``storage[1][36]``, AOI21 and INV
+       of cluster 53, 13.9 um away), where A0 had +607.2 ps to the same
+       entries. The loss per lane runs from 27.5 ps (lane 6) to 249.8 ps (lane
+       9), and 11 of the 16 lanes lose more than 80 ps. In B1 the worst is lane
+       0 at +249.1 ps (NOR2 and AO21 of cluster 22, 16.9 um away) against B0's
+       +448.2 ps, and every lane loses 90.9 to 284.5 ps (lane 7, cluster 64).
+       Much of the loss lies in the nets that the change taps. A1's lane 9 bit
+       3 inverter now also reaches cluster 53 and carries 13.0 fF at 164 ps of
+       slew, so the lane's paths from bits 1 to 3 into the queue lose 83.3 ps
+       as well (+587.8 to +504.5 ps). In A1's lane 0 that inverter drives 17
+       loads at 242 ps of slew.
+     - minor
+     - The margin stays above 240 ps, so the layouts need no change. The plan
+       gives the measured loss per lane (28 to 250 ps in A1, 91 to 285 ps in
+       B1) and says that a spare's cost includes the load it adds to the nets
+       it taps, which slows those bits as well. The integration notes' 80-ps
+       rule is stated per lane for a change of two or three gates.
+     - sign-off's setup check at SS, trial run r14t
+   * - M4
+     - A second late change at the queue or in the lanes after release 1.2.
+       Each revision's change took 38 cells in 10 clusters. A1 used 21, 22 and
+       23 in the channel, 53 and 56 in the band and 60 to 64 in the east strip.
+       B1 used 21, 22 and 23 in the channel, 46 in the block, 55 in the band
+       and 57, 58, 61, 63 and 64 in the east strip. Each keeps 3 AO21s in the
+       east strip (57, 58 and 59 in A1, all in its southern half, and 59, 60
+       and 62 in B1) and 2 or 3 in the band. In A1, 552 of the 1,313 registers
+       of ``u_llr_out`` and 172 of the 1,176 lane registers no longer have a
+       cluster with a full set, or with any AO21, within 24 um. The farthest,
+       ``u_llr_out.storage[5][53]`` at (263.9, 66.3) um, is 57.1 um from
+       cluster 59. In B1 that is 331 queue and 246 of 1,384 lane registers, up
+       to 42.2 um in the queue (``u_llr_out.valid_delay[1]``) and 43.2 um in
+       the lanes. A change of this one's form (NOR2 with AO21, or with AOI21
+       and INV) lies beyond 24 um for 104 queue and 61 lane registers in A1 and
+       327 and 91 in B1, up to 42.4 um in A1 and 38.5 um in B1. Every register
+       and macro still has some spare, a flop included, within 21.6 um. The
+       change itself went beyond 24 um for A1's lanes 12 and 13 (27.7 and 34.2
+       um) and B1's lanes 11, 12 and 14 (24.2, 29.7 and 36.2 um, measured from
+       the lane's inverters), where the plan says only that the nearest
+       cluster's AOI21 and INV stand in.
+     - moderate
+     - The plan's spare section gives, for A1 and B1, the spares left by region
+       and the farthest register from each kind of gate, and keeps the 24-um
+       promise for A0 and B0 only. It also says that the change file moves on
+       to the next cluster that has the gates, however far. A later change near
+       the queue uses the AOI21, OAI21 and NAND2 forms that remain there, and
+       is budgeted with the losses of M3.
+     - not covered. The change stage's spares report lists what is left, and no
+       check bounds the distance.
+   * - M5
+     - In B1 a sum that only the lower term (low x ret) takes to -8 must also
+       leave as -7. The change sits at the queue's write, after the lane's
+       single rounding of all three products and its saturation, so it sees
+       only the 4-bit result and cannot tell how it was reached. The B1 bench's
+       beat "range, lower term" (retention 32, lat -1) has lanes 1 and 15 at
+       exactly -8 through the shared rounding alone (base -7, low -1, acc -64,
+       corr -1, where each product alone rounds to 0), lane 3 at -8 with low
+       -3, and lanes 4, 5, 10 and 13 below -8. It expects -7 in 11 lanes. The
+       patched B1 RTL bench passed ``test=lanes``, ``test=lower``,
+       ``test=workload`` and ``test=random`` with seed 1, and wrote 120 queue
+       entries with all 16 lanes at -8 in ``test=lower``.
+     - none, the case holds
+     - None needed.
+     - ``test=lanes`` (beat "range, lower term") and ``test=lower`` in B1's
+       bench, on RTL and on B1's final netlist
+   * - M6
+     - The change file finds each bit by structure, not by function. If
+       synthesis had carried bit 0 through two inverters, or fed the entry
+       muxes straight from the register, no root has the register's output as
+       its input, so ``lane_roots`` stops with an error that names the lane,
+       bit and entry, and no change is made. The query does not check the
+       register's polarity, however. Had synthesis stored a bit inverted (D =
+       ~bk, so QN = bk) and fed the muxes through one inverter, every root
+       would still pass as one inverter from QN. The change would then form bit
+       0 from inverted values without any error. A1 and B1 store the right
+       value for every register value (M1), so neither is affected.
+     - minor
+     - The plan states that the change file checks structure only and that
+       sign-off's ``equiv`` against the patched RTL is the check of the
+       function, in both revisions.
+     - sign-off's ``equiv`` on A1 and B1. The fault ``root_extra_load`` covers
+       only a root with an extra load.
+   * - M7
+     - The plan, the integration notes and the change file say that only the
+       changed nets are routed again and that the E5 registers' outputs keep
+       their wires. Cells and places equal the base's in both revisions, but
+       the DEF differs on more nets than the 112 that each change routed again.
+       In A1 there are 17 more. Seven are signal nets, whose worst setup and
+       hold moved by at most 0.9 ps except ``net5761``, the buffer output of
+       lane 11's bit 3 behind a tapped root (setup +686.5 to +655.6 ps, hold
+       +48.8 to +60.7 ps). Ten are clock nets. Seven of them (``pclk``,
+       ``clknet_0_clk``, ``clknet_0_pclk`` and four ``clknet_1`` and
+       ``clknet_2`` nets of ``clk``) have wires routed again, and three only
+       lost the TAPER mark on their M1 and M2 pin access. In B1 there are 77
+       more, 66 signal nets and 11 clock nets, among them two leaf nets of
+       ``clk`` (``clknet_6_57__leaf_clk`` and ``clknet_leaf_305_clk``) and the
+       outputs of lane 0's ``llr_e5[2]`` and ``llr_e5[3]``, all near the
+       notch's inner corner at (172, 105) um. On B1's signal nets the worst
+       hold moved by at most 0.9 ps, and the worst setup by at most 23 ps apart
+       from those two E5 outputs, which now carry the change's own paths. The
+       clock arrival at every register pin moved by at most 0.4 ps in A1 and
+       0.6 ps in B1, and the two E5 scan steps by at most 0.3 ps.
+     - moderate
+     - The spare stage's header already says that the router can take up a few
+       other nets, and ``flow/changed_nets.py`` lists them. The plan, the
+       integration notes and the change file's header say the same, and drop
+       the claim that the E5 outputs keep their wires. The clock nets that lost
+       the TAPER mark keep their 18-nm width, but the clock rule's 36-nm
+       spacing now applies to them, so sign-off's DRC must pass with that rule.
+     - ``8_final_changed_nets.txt`` of each revision, sign-off's ``frozen``,
+       ``drc`` and timing checks in trial run r14t
+   * - M8
+     - A reader checking B1 from the specification alone. In the interface
+       specification the sentence "B1 stands to A1 as B0 to A0" comes just
+       before "These B0 cases", and the table gives B1's value only for a sum
+       far below the range (acc -8,160). No case shows the lower term taking a
+       sum to exactly -8, where B0 returns -8 and B1 returns -7.
+     - minor
+     - The B1 sentence moves after the table, and the table gains a row with
+       low -1, lat -1, ret 32, acc -64 and corr -1, noting that a base of -7
+       gives -8 in B0 and -7 in B1, while each product alone rounds to 0.
+     - ``test=lanes`` in B1's bench (beat "range, lower term")

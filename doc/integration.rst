@@ -449,6 +449,9 @@ removing a cell.
   on placement parasitics). The worst path classes have 4 to 27 ps of setup
   slack, so a change must land on a path with at least 80 ps to spare. A term
   on a lane path is added one stage earlier, or registered in a spare flop.
+  A change of two or three gates per bit costs more, because it also loads
+  the nets that it taps: release 1.2's NOR2 and AO21 took 28 to 285 ps per
+  lane (trial run r14t).
 - The flops of the clusters at the far ends of the two west channels lie 29
   to 32 um from the nearest leaf buffer, beyond the 25 um that the tree
   stage allows. A change that needs a flop there takes one from the next
@@ -469,14 +472,23 @@ removing a cell.
   used must be left out of it there, or the used flop takes its RTL
   register's name. Otherwise a used spare flop is compared with its unused
   namesake. This was not tried with a flop.
-- ``make spare-example`` runs one such change end to end on A0
-  (``eco/spare_example``): the APB write data's bit 0 is written inverted,
-  made with the spare inverter ``spare_09_inv_0``, 6.2 um from the gate it
-  drives. Run r13t (section A trial metal-only change) records it: three
-  nets routed again, no marker, and sign-off's ``frozen`` (base layers kept),
-  ``equiv`` (against the resynthesized RTL), ``lvs``, ``drc``, ``routing``
-  and ``slack`` passed. A used gate is combinational, so ``equiv`` needs no
-  entry for it.
+- Release 1.2 makes its change this way, as metal revisions A1 and B1 of A0
+  and B0 (ICC design plan, section A1 and B1). One change file,
+  ``eco/symmetric_llr.tcl``, finds the lane results' nets by query from the
+  output queue, takes a spare NOR2 and AO21 (or AOI21 and INV) per lane from
+  the nearest cluster that has them, and fails if a lane's net reaches
+  anything but its queue entries. ``make a1`` and ``make b1`` run it on the
+  base's final database, ``make a1-views`` and ``make b1-views`` write the
+  views and a picture of the changed metal, and ``make a1-signoff`` and
+  ``make b1-signoff`` sign the revision off with every check. In trial run
+  r14t each revision took 38 spares in ten clusters and routed 112 nets
+  again, and no cell was added, removed, moved or resized. The router also
+  changed the wires of 17 other nets in A1 and 77 in B1, clock nets among
+  them (``reports/8_final_changed_nets.txt``), so a change must expect more
+  rerouted nets than its own and be timed on the new extraction.
+- ``ICC_SPARE_CHECK_ONLY=1`` runs a change file and the cell check without
+  routing, in under a minute, which is how the faults of A1's sign-off
+  test the stage.
 
 Hand-off views
 --------------
@@ -485,7 +497,11 @@ The views are built from the routed database by make. None is committed. A
 release to the chip carries a record that lists every file below with its size
 and checksum. A0 is built with ``make views``, B0 with ``make b0-views``, and
 the synthesized netlist with ``make synth`` or ``make b0-synth``. B0's files
-have the same names under ``build/b0``.
+have the same names under ``build/b0``. The metal revisions A1 and B1 are built
+with ``make a1-views`` and ``make b1-views``, under ``build/a1`` and
+``build/b1``, and their ``1_synth.v`` is the synthesis of their patched RTL,
+the reference of the equivalence check. Their GDS differs from the base's in
+M1 to M7 and V1 to V6 alone.
 
 .. list-table::
    :header-rows: 1

@@ -396,8 +396,7 @@ rounding, so the three products are rounded once, together, and the LLR is
 saturated as in A0. With every ``LOWER`` coefficient at 0, B0 returns A0's LLR
 for every beat, whatever bits 127:80 carry. With ``LOWER0`` at 0 it returns
 A0's LLR for every cell whose state below is 0, so for every beat of an engine
-that sends no state below, whatever the other entries hold. B1 stands to A1
-as B0 to A0. These B0 cases
+that sends no state below, whatever the other entries hold. These B0 cases
 have a row of zero coefficients (bp = 0), except where lat is given.
 
 .. list-table::
@@ -446,6 +445,15 @@ have a row of zero coefficients (bp = 0), except where lat is given.
      - 7,905
      - 124
      - LLR 7 for every base
+   * - -1
+     - -1
+     - 32
+     - -64
+     - -1
+     - each product alone would give 0. Base -7 gives -8 in B0 and -7 in B1
+
+B1 stands to A1 as B0 to A0, so the cases above hold for B1 with -7 in place
+of -8.
 
 Acceptance and stalls
 ---------------------

@@ -1230,3 +1230,112 @@ eight-class tree is checked in B0's layout run.
 
 B0 reads every data bit of both streams, so its sign-off configuration has no
 unread-input allowance for bits 127:80.
+
+A1 and B1
+---------
+
+Release 1.2 makes the LLR range symmetric, -7 to +7, as a metal-only change
+on the release 1.1 layouts: A1 is A0 and B1 is B0 with the change. A lane
+result of -8 (4'b1000) is written to the output queue as -7 (4'b1001), so the
+port never shows -8. The lane registers still hold -8, and every other value,
+the tags, the order, the handshake, the latency and the throughput are A0's
+and B0's. ``ID`` is unchanged, so firmware cannot tell A1 from A0 by reading
+it.
+
+Register stage
+~~~~~~~~~~~~~~
+
+The change could sit at three register stages: the E5 registers' inputs in
+the lanes, the queue's write, or the output register's input. We read the
+slack of each on the release 1.1 final databases of run r13
+(``flow/change_slack.tcl``, functional mode, SS for setup, FF for hold).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 15 30
+
+   * - Endpoints
+     - A0 setup
+     - B0 setup
+     - Worst path
+   * - E5 register inputs (64)
+     - +174.1 ps
+     - +29.2 ps
+     - the lane's sum and saturation
+   * - queue data inputs (1,024 LLR bits)
+     - +320.7 ps
+     - +344.9 ps
+     - write pointer or valid to the load enable
+   * - paths from the E5 registers into the queue
+     - +509.7 ps
+     - +448.2 ps
+     - lane result through the buffer tree to an entry
+   * - output register inputs (64)
+     - +106.8 ps
+     - +91.8 ps
+     - ``llr_ready`` or the read pointer through the head mux
+
+A spare gate with its detour costs about 35 to 80 ps at SS (an estimate of the
+integration notes, section Spare cells), so B0's lanes cannot take it at E5.
+The output register would put it on the ``llr_ready`` path, which has the
+port's outside budget. The queue's write has the most slack in both
+variants, and the gates add delay to the hold paths from the E5 registers
+into the queue (+42.3 ps in A0, +44.0 ps in B0). The change is therefore made
+at the queue's write, in
+``icc_llr_out`` for both revisions (``eco/a1/01_rtl.patch``), and sign-off's
+equivalence check compares the queue entries register by register.
+
+Logic and spares
+~~~~~~~~~~~~~~~~
+
+For lane i the queue takes bit 0 as b0 | (b3 & ~b2 & ~b1), where bk is bit k
+of the lane's E5 register. The netlist carries each bk from the register's
+inverted output through one inverter, and buffers after it, to the load muxes
+of the 16 queue entries. The change takes its inputs after those inverters, so
+the registers' outputs, which also carry the scan chains, keep their loads.
+Each lane takes a spare NOR2 for ~b2 & ~b1 and a spare AO21 for the
+new bit 0, which takes over every load of the old bit 0 net. Where the nearest
+cluster's AO21 is already taken, its AOI21 and an INV stand in, and where no
+near cluster has the gates left, the next one that has them serves, however
+far. The change file (``eco/symmetric_llr.tcl``) finds these nets by query
+from the queue side and fails if a lane's bit 0 reaches anything but its 16
+entry muxes. The query checks structure only. A bit that synthesis had stored
+inverted, with one inverter to the muxes, would pass it, so sign-off's
+equivalence check against the patched RTL is what proves the function.
+
+One change file serves both variants, because A0's and B0's netlists carry
+the lane results to the queue in the same way. The lanes' results reach the
+queue from inverters spread over the east strip, the band and the channels
+next to it, so the change takes 38 spares in ten clusters in each variant
+(16 NOR2, 10 AO21, 6 AOI21 and 6 INV) and leaves every cluster's flops, XOR2,
+OA21, OAI21, NAND2 and BUF unused. The east strip, which holds the output
+queue, keeps 3 of its 8 AO21 and 9 of its 16 NOR2 in A1 (7 in B1). Where a
+lane's nearest clusters were taken by other lanes, its gates sit up to 34 um
+(A1) or 36 um (B1) from its inverters, beyond the 24 um that the spare plan
+promises for a register of A0 and B0.
+
+Each lane loses 28 to 250 ps of setup slack into the queue in A1 and 91 to
+285 ps in B1 (trial run r14t). That is more than the integration notes' 35 to
+80 ps for one gate, because the change also loads the nets that it taps, which
+slows bits 1 to 3 into the queue as well. The worst path through the change
+keeps +357.4 ps in A1 and +249.1 ps in B1, so no nearer spare is needed and
+the spare plan needs no change for this release. Hold into the queue rises by
+8 to 11 ps at its worst, while single paths move by about 10 ps either way.
+
+After the change, 552 of the 1,313 queue registers of A1 and 331 of B1 have
+no cluster with an AO21 left within 24 um (at most 57.1 um and 42.2 um), and
+a second change of this form would land beyond 24 um for 104 and 327 of them.
+Every register still has some spare within 21.6 um. A later change near the
+queue therefore uses the AOI21, OAI21 and NAND2 forms that remain there, and is
+budgeted with the losses above.
+
+The detailed router keeps the other nets' wires through its first
+iterations, but clears its last violations by taking up some neighbouring
+nets, and it can move wire ends at pins. In trial run r14t that changed 17
+other nets in A1 (seven signal nets and ten clock nets, among them ``clk``,
+``pclk`` and the top of both trees) and 77 in B1 (66 signal nets, among them
+the outputs of lane 0's ``llr_e5[2]`` and ``llr_e5[3]``, and 11 clock nets,
+among them two leaf nets of ``clk``). The clock arrival at every register moved
+by at most 0.6 ps. All of it stays on M1 to M7, the layers that the change may
+use, so the base layers and the power mesh are kept, but more nets changed
+than the 112 that the change routed again.

@@ -30,7 +30,7 @@ release 1.0.1's. The layout changed from global placement on:
   uses one. The floorplan check fails on a cluster that is missing,
   incomplete, moved or not fixed, and on a register farther than 24 um from
   every cluster. The integration notes, section Spare cells, say how a
-  metal-only change uses them, and ``make spare-example`` runs one.
+  metal-only change uses them.
 - Clock leaves: the tree stage moves every tree buffer with a load beyond
   its reach (25 um of wire to a clock pin, 70 um to a tree buffer) among its
   loads, splitting it where they do not fit, gives each macro clock gate a
@@ -119,10 +119,9 @@ Open items
   same average drop; B0's M6 over the coefficient macros is full in 4.98%
   of the gcells after global route, against the global-route stage's bound
   of 5%. Neither cause was traced beyond what r13's record gives.
-- Metal-only changes were tried once, with a spare inverter on an APB path
-  of A0 (``make spare-example``). A change on a lane path, where one spare
-  gate costs 35 to 80 ps at SS, and one that uses a spare flop were not
-  tried (ICC design review, cases S1 and S5).
+- A metal-only change that uses a spare flop was not tried (ICC design
+  review, case S5). Release 1.2's change uses spare gates at the output
+  queue's write (section Release 1.2 in preparation).
 - The flow gives one layout but not one file at every stage: from global
   route on, two builds' databases differ in bytes (r10 traced the first to
   the masters' pin-access data), while their step digests, logs, reports,
@@ -132,6 +131,18 @@ Open items
   stage after the tree was compared with an AMD machine.
 - The macro's Liberty is typical only, so the paths into and out of the
   macros, the power and the IR drop are estimates.
+
+Release 1.2 in preparation
+--------------------------
+
+Release 1.2 will hand off the metal revisions A1 and B1, with A0 and B0 of
+this release as their bases. Their LLR range is -7 to +7: a lane result of
+-8 is written to the output queue as -7 (ICC design plan, section A1 and
+B1). The change is one file on the spare cells of the final databases, with
+no cell added, removed, moved or resized. Trial run r14t made it on copies
+of r13's final databases and signed off both revisions with every check
+(runs/r14t_trial.rst). No release run of 1.2 has been made, so this
+release, 1.1, stays the one to use.
 
 Rebuilding
 ----------

@@ -211,6 +211,93 @@ seventh holds ``sum[16]`` at 0 in the range check, which changes the result
 only below -65,024, while B0's sum reaches -46,784 at least, so no input can
 show it. CI runs B0's coverage and mutants beside A0's.
 
+A1 and B1
+---------
+
+The benches of the metal revisions are A0's and B0's with
+``eco/a1/02_tb.patch`` and ``eco/b1/02_tb.patch`` applied by ``make a1-src``
+and ``make b1-src``, after the RTL change ``eco/a1/01_rtl.patch``. The model
+saturates at -7 and +7, so a sum below -8 and a rounded sum of exactly -8 both
+give -7. Independently of the model, the bench fails whenever ``llr_data``
+shows 4'b1000 in any lane while ``llr_valid`` is high.
+
+The run list stays A0's and B0's, so the directed beats go first in
+``test=lanes``. Each is a word-0 restart beat without commit (count 0, so the
+back-pattern term is 0), with one lateral coefficient in every class and a
+base entry of its own for each lane. Each beat is checked against the model
+and against a fixed 16-lane result.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Beat
+     - Sum
+     - Lanes that reach -8
+   * - A
+     - lateral -3, retention 48: corr -2
+     - exactly -8 in lanes 0, 8 and 12, below -8 in lanes 1, 4, 9 and 13
+   * - B
+     - lateral -1, retention 32: acc -32 rounds up to corr 0
+     - exactly -8 (base -8) in lanes 1 and 8, below -8 in lanes 4 and 12
+   * - C
+     - lateral -1, retention 33: corr -1
+     - exactly -8 in lanes 0, 6, 10 and 13, below -8 in lanes 1, 4, 8 and 12
+   * - D (B1)
+     - as B, with ``LOWER`` {0, -1, -3, -32, 2, 0, 0, 0}
+     - only through the lower term: exactly -8 in lanes 1, 3 and 15, below -8
+       in lanes 4, 5, 10 and 13. Lanes 0 and 2 carry no lower term and give -7
+       and -6 from the same bases.
+
+Beat D writes the ``LOWER`` table back to 0 afterwards, so the rest of the
+run is B0's. No beat has all 16 lanes at -7 (beat D has 11).
+
+The new benches fail on the base designs. ``make a1-bench-on-a0`` and ``make
+b1-bench-on-b0`` run sign-off's gate simulation with the revision's bench on
+the base's synthesized and final netlists (``-D netlists=icc`` or ``b0``).
+In trial run r14t, 20 of A0's 22 netlist runs and 22 of B0's 24 failed, every
+run but ``test=reset +phase=sweep``, which makes no -8. ``test=lanes`` failed
+at beat A on both: "expected 7f99eb990779a999, got 7f88eb880778a988
+(expected/actual: lane0=-7/-8 lane1=-7/-8 lane4=-7/-8 lane8=-7/-8 lane9=-7/-8
+lane12=-7/-8 lane13=-7/-8)". Beat D alone was seen to fail on B0's RTL in a
+copy that skipped beats A to C (lanes 1, 3, 4, 5, 7, 10, 13 and 15 gave -8). The
+port check alone and the fixed-result check alone were each seen to fail on
+A0's RTL with the model put back to -8.
+
+The restart run's check that counts saturate at 31 used a row of -16 with
+random bases, where counts 30 and 31 give -7 and -8 at a base of 0. The
+symmetric range makes both -7 there, and A1's first full sign-off in trial
+run r14t left a mutant that lets a saturated count fall back to 30 (``pin B``
+of the count mux in ``icc_history_update``, bit 0 stuck at 0, in context 2)
+as a survivor. Both bench patches now write page 2's bases to +1 before that
+check, so that counts 30 and 31 give -6 and -7. The same mutant, written by
+hand into a copy of A1's RTL for context 2 and lane 2, passed
+``test=restart`` with the earlier patch and failed with the new one
+("lane2=-7/-6").
+
+From the full sign-off of trial run r14t at 31bb39d:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - A1
+     - B1
+   * - bench runs
+     - 11 of 11 pass, ``codeword_cycles`` 1,024
+     - 12 of 12 pass, ``codeword_cycles`` 1,024
+   * - lines and branches covered
+     - 98.7% and 98.6% (A0's two lateral class clamps)
+     - 100% and 100%
+   * - mutants caught, all modules
+     - 27 of 30 (90%)
+     - 26 of 30 (86.7%)
+   * - mutants caught, control logic
+     - 17 of 20 (85%)
+     - 17 of 20 (85%)
+
+The survivors are A0's and B0's kinds, listed above. CI runs A1's and B1's
+function checks once the flows are done.
+
 Macro activity
 --------------
 
@@ -363,7 +450,12 @@ sign-off configuration, so that the faults check repeats it on every full run.
        passed its input on unchanged. Not a ``[[fault]]`` entry
    * - a metal-only change adds, removes, moves or resizes no cell, and the
        router leaves no marker
-     - inside ``flow/spare_eco.tcl`` (``make spare-example``)
-     - run once by hand on A0's final database of run r13t with a change file
-       that resized the spare inverter: the stage stopped with "the change
-       moved or resized spare_09_inv_0". Not a ``[[fault]]`` entry
+     - inside ``flow/spare_eco.tcl`` (``make a1``, ``make b1``)
+     - fault ``change_resizes_spare`` of A1's sign-off: the change file also
+       resizes ``spare_00_inv_0``, and the stage (``ICC_SPARE_CHECK_ONLY``)
+       stops with "the change moved or resized spare_00_inv_0"
+   * - each lane's bit 0 after its inverter reaches only its 16 queue entries
+     - inside ``eco/symmetric_llr.tcl``
+     - fault ``root_extra_load`` of A1's sign-off: a spare inverter is added
+       as a load of lane 0's bit 0, and the change stops with "lane 0 bit 0's
+       root _048949_ also feeds spare_00_inv_0"

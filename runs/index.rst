@@ -218,3 +218,21 @@ with taps, ties and buffers, without fill.
      - none (no congested cells; 5.0%)
      - 0 router markers; DRC deck clean
      - 8,132
+   * - `r14t <r14t_trial.rst>`_ trial of the metal revision A1 on r13's A0 database
+     - change on spare cells, final, GDS, views, own final checks, full sign-off
+       with ``--record`` (PASS)
+     - +25.8 (sign-off)
+     - 0
+     - +14.9 (func and shift FF)
+     - not reported (the incremental global route of 112 nets wrote no report)
+     - 0 router markers; DRC deck clean
+     - 7,744 (A0's cells)
+   * - `r14t <r14t_trial.rst>`_ trial of the metal revision B1 on r13's B0 database
+     - change on spare cells, final, GDS, views, own final checks, full sign-off
+       with ``--record`` (PASS)
+     - +26.0 (sign-off)
+     - 0
+     - +5.9 (func and shift FF)
+     - not reported (the incremental global route of 112 nets wrote no report)
+     - 0 router markers; DRC deck clean
+     - 8,132 (B0's cells)

@@ -8,11 +8,37 @@ returns 16 four-bit LLRs a beat. History is read and written back for every
 committed beat in sixteen 256x128 macros, and two more hold the coefficient
 rows. The block is flat in ASAP7 at 1.06 GHz, with APB on its own 100 MHz
 clock. Variant A0 is the design as first specified; B0 adds a lower-neighbor
-term in A0's frozen outline and pins, as a patch set in `eco/b0/`.
+term in A0's frozen outline and pins, as a patch set in `eco/b0/`. A1 and B1
+are metal revisions of A0 and B0 whose LLR range is symmetric, -7 to +7,
+made on spare cells of the release 1.1 layouts with the base layers kept
+(`eco/a1/`, `eco/b1/`, `eco/symmetric_llr.tcl`).
 
 ![A0's final layout of release 1.1, cells coloured by unit, spare cells in black (run r13, whose picture is r13t's file byte for byte), drawn by `make unit-picture`](runs/pictures/r13t_a0_units.png)
 
 ## Targets and results
+
+Release 1.2 is in preparation and not yet declared. It hands off A1 and B1,
+with A0 and B0 of release 1.1 as their bases. Trial run r14t
+(runs/r14t_trial.rst) made the change on copies of r13's final databases,
+whose DEFs are r13's byte for byte, and signed off both revisions with every
+check: SIGNOFF PASS for A1 (30 passed) and B1 (29 passed) at 31bb39d,
+with `--record`. The release run (a fresh clone, one `make -j 2 signoff
+SIGNOFF_ARGS=--record` that builds A0 and B0 and then A1 and B1, and
+`signoff run --release` on all four) has not been made. The trial's figures:
+
+| Figure | A1 (r14t), on A0 | B1 (r14t), on B0 |
+|---|---|---|
+| LLR range | -7 to +7 (A0: -8 to +7) | -7 to +7 (B0: -8 to +7) |
+| Register stage of the change | the output queue's write | the output queue's write |
+| Cells added, removed, resized, moved | 0, 0, 0, 0 (sign-off's frozen check, base layers kept) | 0, 0, 0, 0 |
+| Nets rerouted | 128 (sign-off); the change routed 112 again, and the router changed the wires of 17 more, 10 of them clock nets | 188 (sign-off); 112 by the change and 77 more, 11 of them clock nets |
+| Spares used | 38 in 10 clusters: 16 NOR2, 10 AO21, 6 AOI21, 6 INV | 38 in 10 clusters, the same kinds |
+| Worst path through the change | setup +357.4 ps at SS, hold +64.7 ps at FF | setup +249.1 ps, hold +75.6 ps |
+| Setup at SS, hold at FF (sign-off) | +25.8 ps, +14.9 ps (A0: +25.5, +14.8) | +26.0 ps, +5.9 ps (B0: +25.8, +6.0) |
+| Static IR drop | 2.66% (16.7 mV) at 67.5 mW | 2.86% (18.0 mV) at 68.7 mW |
+| DRC, LVS | deck clean, LVS passed, no router marker | deck clean, LVS passed, no router marker |
+| Coverage, mutants | 98.7% and 98.6%, 90% and 85% | 100% and 100%, 86.7% and 85% |
+| Bench on the base's netlists | fails in 20 of 22 runs (A0) | fails in 22 of 24 runs (B0) |
 
 Release 1.1 is declared at commit 7310e20, from run r13
 (runs/r13_release_run.rst): a fresh clone with an empty `build/` ran one
@@ -73,8 +99,9 @@ scan swap and stitching, floorplan with the notch keep-out, grid, placement
 around the fixed spare clusters, clock tree with its buffers among their
 loads and port registers held near the mean arrival, global and detailed
 route, a scripted ECO on the extracted route, final, GDS, the hand-off views
-and pictures, a scripted metal-only change on the spare cells (`make
-spare-example`, tried on A0), and release 1.1: A0 and B0 signed off with
+and pictures, the metal revisions A1 and B1 (specification, RTL and bench
+patches, one change file on the spare cells for both, their views and
+sign-off configurations, signed off in trial run r14t), and release 1.1: A0 and B0 signed off with
 `--release` on one uninterrupted build of 7310e20 from a clean checkout
 (r13). Releases 1.0.1 (r12, 800c15d) and 1.0 (r09, 6ca1954) are superseded.
 The own checks (four-state, macro activity, scan flush on the final netlist,
@@ -89,6 +116,22 @@ r10 on A0's ECO takes the same routed repair.
 
 Open:
 
+- Release 1.2 is not declared: its release run has not been made. A1 and B1
+  were signed off only on copies of r13's databases (trial r14t).
+- The change routed 112 nets again in each revision, but the detailed router
+  also changed the wires of 17 other nets in A1 and 77 in B1, clock nets of
+  both trees among them (`reports/8_final_changed_nets.txt`), so "only the
+  changed nets are routed again" does not hold. The router keeps routed
+  nets only through its first iterations and rebuilds its pin access; it has
+  no setting here that holds them. All of it stays on M1 to M7 and passed
+  sign-off, and the clock arrivals moved by at most 0.6 ps (ICC design
+  review, M7).
+- After the change, 552 of A1's 1,313 queue registers and 331 of B1's have no
+  spare AO21 left within 24 um, and the change itself took clusters up to
+  34 um (A1) and 36 um (B1) from a lane (ICC design review, M4). No check
+  bounds that distance for a revision.
+- `ID` reads the same in A1 as in A0 and in B1 as in B0, so firmware can tell
+  them apart only by the LLRs.
 - B0's hold at sign-off (+6.0 ps) is 1.4 ps short of release 1.0.1's
   (+7.4 ps), and its setup (+25.8 ps) 1.5 ps short of +27.3 ps. The
   worst hold endpoint is a scan shift path from lane 15 to lane 0 whose
@@ -103,9 +146,9 @@ Open:
   5%. More of the macros' read data and of the logic's nets cross
   `u_coef.u_sram_lateral` on M6 than in release 1.0.1 (r13's record); why
   the placement routes them that way was not traced.
-- Metal-only changes were tried once, with one spare inverter on an APB
-  path. A change on a lane path (where one gate costs 35 to 80 ps) and one
-  with a spare flop were not tried (doc/design_review.rst, S1 and S5).
+- A metal-only change with a spare flop was not tried (doc/design_review.rst,
+  S5); release 1.2's change uses gates only, at the queue's write rather than
+  on a lane path.
 - The flow gives one layout, but not one file at every stage. Two clones of
   one commit give byte-identical checkpoints up to the clock tree and equal
   step digests and reports through global route, while their global-route
@@ -131,7 +174,9 @@ The test command, which CI runs:
     make test
 
 It runs sign-off's lock, design, bench, coverage and mutant checks beside the
-flow through placement, for A0 and for B0, then `signoff run --early`
+flow through placement, for A0 and for B0 (and the same function checks and
+the four-state simulation on A1's and B1's patched RTL, once the flows are
+done), then `signoff run --early`
 on each globally placed database, the floorplan check (on the stitched and on
 the legal placement, where the spare cells' reach is judged), the scan flush, the four-state
 simulation and the macro activity check. Other targets: `make synth`,
@@ -168,11 +213,7 @@ stages. Both variants keep back 15% of M4 to M7 from the global router
 only layer that crosses the macros from east to west. Synthesis appends 65 clusters of spare cells to the netlist (`flow/spares.tcl`),
 and global placement starts with them fixed at their sites. B0's global
 placement holds the band's top rows at the notch's inner corner to 80% of
-their sites (`CORNER_SCREEN`; A0 100, none laid). `make spare-example` makes
-a small functional change on A0's final layout with a spare inverter
-(`eco/spare_example`, `flow/spare_eco.tcl`) and signs off the checks that
-judge a metal-only change (frozen with the base layers kept, equiv against
-the resynthesized RTL, lvs, drc, routing, slack). The tree stage
+their sites (`CORNER_SCREEN`; A0 100, none laid). The tree stage
 moves every clock buffer with a load beyond its reach (25 um to a clock pin,
 70 um to a tree buffer) among its loads, splitting it where they do not fit,
 gives each macro clock gate a buffer of its own, and fails beyond those
@@ -194,6 +235,25 @@ rounds follow (`7_2_eco.odb`, `7_3_eco.odb`): each extracts the round before
 it, passes that database on unchanged where setup at SS and hold at FF are
 both zero or more on that extraction, and otherwise runs the ECO again from
 it. The final stage takes the last round's database.
+
+A1 and B1 are metal revisions of A0's and B0's final layouts
+(`flow/metal_eco.mk`). `make a1-src` applies `eco/a1/*.patch` to a copy of
+`rtl/`, `tb/` and `tests/` in `build/a1/src`, and `make b1-src` applies B0's
+patches, then `eco/a1/01_rtl.patch` and `eco/b1/*.patch`, in `build/b1/src`.
+`make a1` and `make b1` synthesize the patched RTL as the reference for
+equivalence, run `eco/symmetric_llr.tcl` through `flow/spare_eco.tcl` on the
+base's `8_final.odb` (no cell added, removed, moved or resized; the changed
+nets routed again) and write the revision's final database, netlist,
+extraction and GDS in `build/a1` or `build/b1`. `make a1-views` and
+`make b1-views` add the views and a picture of the changed metal, and
+`make a1-signoff` and `make b1-signoff` run the floorplan, clock and scan
+flush checks on the final layout and then `signoff/icc_a1.toml` or
+`signoff/icc_b1.toml` with every check, including `[frozen]` against the
+base's final database. `make a1-bench-on-a0` and `make b1-bench-on-b0` run
+the revision's bench on the base's netlists, where it must fail. `make signoff`
+signs off all four variants, and `make metal-signoff` A1 and B1 alone. A1's
+change waits for B0's final database and B1's for A1's GDS (`A1_AFTER`,
+`B1_AFTER`), because each change's detailed route takes about 24 GB.
 
 The place, tree and global-route stages write a digest of the cells and their
 connections after each step (`build/icc/reports/*_digests.txt`), and
@@ -226,5 +286,5 @@ input database and names the first step whose result differs.
 | doc/ | plan, interface, floorplan, integration, model, verification, design review |
 | runs/ | run table and records |
 | eco/b0/ | B0's patches to A0's RTL, model and testbench, and its design file |
-| eco/spare_example/ | a trial metal-only change on A0's spare cells: RTL patch, change file, design file, sign-off configuration |
+| eco/a1/, eco/b1/ | the metal revisions' RTL and bench patches and design files; `eco/symmetric_llr.tcl` is their change on spare cells |
 | tests/ | the project's own simulations (four-state, scan flush); `tests/cases/` holds the planted faults |
