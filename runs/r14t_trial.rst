@@ -165,8 +165,8 @@ Bench on the base netlists
 --------------------------
 
 ``make a1-bench-on-a0`` and ``make b1-bench-on-b0`` ran sign-off's gate
-simulation with the new benches on the base's synthesized and final
-netlists (``build/signoff/a1-bench-on-a0``, ``b1-bench-on-b0``): SIGNOFF FAIL
+simulation with the new benches (the patches of 4778b2b, before the restart
+run's change of 31bb39d) on the base's synthesized and final netlists (``build/signoff/a1-bench-on-a0``, ``b1-bench-on-b0``): SIGNOFF FAIL
 with gatesim 2 of 22 items passed on A0 and 2 of 24 on B0. Every run failed
 from all four starts except ``test=reset +phase=sweep``, which makes no -8.
 ``test=lanes`` failed at the first directed beat on both::

@@ -15,6 +15,8 @@ made on spare cells of the release 1.1 layouts with the base layers kept
 
 ![A0's final layout of release 1.1, cells coloured by unit, spare cells in black (run r13, whose picture is r13t's file byte for byte), drawn by `make unit-picture`](runs/pictures/r13t_a0_units.png)
 
+![A1's metal-only change on A0: wires and vias that differ from A0's GDS, over A0's cells (trial run r14t), drawn by `flow/change_picture.py`](runs/pictures/r14t_a1_change.png)
+
 ## Targets and results
 
 Release 1.2 is in preparation and not yet declared. It hands off A1 and B1,
