@@ -584,6 +584,10 @@ OpenSTA on the final extraction with the project's SDC, setup at SS and hold
 at FF. The queue's write was evaluated gate by gate on the final netlists,
 and the bench figures come from the patched RTL benches of A1 and B1 built
 with Verilator from a copy of the sources.
+The databases were trial run r14t's. Release run r14 built A1 and B1 again
+from a clean checkout with the same final DEFs, netlists and GDS, byte for
+byte, so where a row names trial run r14t the same checks passed in r14's
+sign-off.
 
 .. list-table::
    :header-rows: 1

@@ -7,7 +7,9 @@ soft LDPC decoder, and is set up by firmware over APB. Two variants share the
 outline, pins, port budgets and latencies. Both are signed off in release 1.1 (commit 7310e20, run r13,
 one uninterrupted build from a clean checkout), which adds spare cells for metal-only changes (section Spare
 cells) and keeps the clock tree's buffers among their loads; releases 1.0.1 (run r12) and 1.0 (run r09) are
-superseded. B0 adds
+superseded. Release 1.2 (commit 919c591, run r14) hands off their metal revisions A1 and B1, whose LLR range
+is -7 to +7 (ICC interface specification), with A0 and B0 of release 1.1 as their bases; the chip takes A1
+or B1, and the base's outline, pins, LEF, budgets and latencies stand for it. B0 adds
 a lower-neighbor term to every lane, reads the state below each cell from beat
 bits 127:80 and has eight more registers. Both netlists use the cell name
 ``icc``, so the chip takes one variant at a time.
@@ -223,6 +225,10 @@ its budget.
    * - B0
      - 2.86% (18.0 mV) on VDD and 2.33% on VSS at 68.8 mW, run r13 (2.66% and 2.45% at 68.7 mW in r11 and
        r12, 2.65% and 2.44% at 68.6 mW in r09)
+   * - A1
+     - 2.66% (16.7 mV) at 67.5 mW, run r14 (as in r14t)
+   * - B1
+     - 2.86% (18.0 mV) at 68.7 mW, run r14 (as in r14t)
 
 Registers
 ---------
@@ -481,7 +487,7 @@ removing a cell.
   base's final database, ``make a1-views`` and ``make b1-views`` write the
   views and a picture of the changed metal, and ``make a1-signoff`` and
   ``make b1-signoff`` sign the revision off with every check. In trial run
-  r14t each revision took 38 spares in ten clusters and routed 112 nets
+  r14t and in release run r14 (the same layouts) each revision took 38 spares in ten clusters and routed 112 nets
   again, and no cell was added, removed, moved or resized. The router also
   changed the wires of 17 other nets in A1 and 77 in B1, clock nets among
   them (``reports/8_final_changed_nets.txt``), so a change must expect more

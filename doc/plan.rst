@@ -1242,6 +1242,10 @@ the tags, the order, the handshake, the latency and the throughput are A0's
 and B0's. ``ID`` is unchanged, so firmware cannot tell A1 from A0 by reading
 it.
 
+The figures of this section come from trial run r14t. Release run r14 built
+both revisions again from a clean checkout, and their final DEFs, netlists
+and GDS are r14t's byte for byte, so the figures hold for release 1.2.
+
 Register stage
 ~~~~~~~~~~~~~~
 

@@ -258,7 +258,11 @@ In trial run r14t, 20 of A0's 22 netlist runs and 22 of B0's 24 failed, every
 run but ``test=reset +phase=sweep``, which makes no -8. ``test=lanes`` failed
 at beat A on both: "expected 7f99eb990779a999, got 7f88eb880778a988
 (expected/actual: lane0=-7/-8 lane1=-7/-8 lane4=-7/-8 lane8=-7/-8 lane9=-7/-8
-lane12=-7/-8 lane13=-7/-8)". Beat D alone was seen to fail on B0's RTL in a
+lane12=-7/-8 lane13=-7/-8)". Release run r14 ran both targets again, with
+the final bench patches, on its own base netlists (those of release 1.1, byte
+for byte), beside the second make: again 20 of A0's 22 runs and 22 of B0's 24
+failed, every run but ``test=reset +phase=sweep``, with the same first
+mismatches in ``test=lanes`` and B0's ``test=lower``. Beat D alone was seen to fail on B0's RTL in a
 copy that skipped beats A to C (lanes 1, 3, 4, 5, 7, 10, 13 and 15 gave -8). The
 port check alone and the fixed-result check alone were each seen to fail on
 A0's RTL with the model put back to -8.

@@ -236,3 +236,37 @@ with taps, ties and buffers, without fill.
      - not reported (the incremental global route of 112 nets wrote no report)
      - 0 router markers; DRC deck clean
      - 8,132 (B0's cells)
+   * - `r14 <r14_release_run.rst>`_ release 1.2 at 919c591, A0 (layout equal to r13's)
+     - final, GDS, views, full sign-off with ``--record`` and ``--release`` (PASS)
+     - +25.5 (sign-off)
+     - 0
+     - +14.8 (func and shift FF)
+     - none (no congested cells; 3.4%)
+     - 0 router markers; DRC deck clean
+     - 7,744
+   * - `r14 <r14_release_run.rst>`_ release 1.2 at 919c591, B0 (layout equal to r13's)
+     - final, GDS, views, full sign-off with ``--record`` and ``--release`` (PASS)
+     - +25.8 (sign-off)
+     - 0
+     - +6.0 (func and shift FF)
+     - none (no congested cells; 5.0%)
+     - 0 router markers; DRC deck clean
+     - 8,132
+   * - `r14 <r14_release_run.rst>`_ release 1.2 at 919c591, A1 (layout equal to r14t's)
+     - change on spare cells, final, GDS, views, own final checks, full sign-off
+       with ``--record`` and ``--release`` (PASS)
+     - +25.8 (sign-off)
+     - 0
+     - +14.9 (func and shift FF)
+     - not reported (the incremental global route of 112 nets wrote no report)
+     - 0 router markers; DRC deck clean
+     - 7,744 (A0's cells)
+   * - `r14 <r14_release_run.rst>`_ release 1.2 at 919c591, B1 (layout equal to r14t's), by a second make in the same build
+     - change on spare cells, final, GDS, views, own final checks, full sign-off
+       with ``--record`` and ``--release`` (PASS)
+     - +26.0 (sign-off)
+     - 0
+     - +5.9 (func and shift FF)
+     - not reported (the incremental global route of 112 nets wrote no report)
+     - 0 router markers; DRC deck clean
+     - 8,132 (B0's cells)

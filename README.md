@@ -15,20 +15,26 @@ made on spare cells of the release 1.1 layouts with the base layers kept
 
 ![A0's final layout of release 1.1, cells coloured by unit, spare cells in black (run r13, whose picture is r13t's file byte for byte), drawn by `make unit-picture`](runs/pictures/r13t_a0_units.png)
 
-![A1's metal-only change on A0: wires and vias that differ from A0's GDS, over A0's cells (trial run r14t), drawn by `flow/change_picture.py`](runs/pictures/r14t_a1_change.png)
+![A1's metal-only change on A0: wires and vias that differ from A0's GDS, over A0's cells (trial run r14t; release run r14 drew the same file byte for byte), drawn by `flow/change_picture.py`](runs/pictures/r14t_a1_change.png)
 
 ## Targets and results
 
-Release 1.2 is in preparation and not yet declared. It hands off A1 and B1,
-with A0 and B0 of release 1.1 as their bases. Trial run r14t
-(runs/r14t_trial.rst) made the change on copies of r13's final databases,
-whose DEFs are r13's byte for byte, and signed off both revisions with every
-check: SIGNOFF PASS for A1 (30 passed) and B1 (29 passed) at 31bb39d,
-with `--record`. The release run (a fresh clone, one `make -j 2 signoff
-SIGNOFF_ARGS=--record` that builds A0 and B0 and then A1 and B1, and
-`signoff run --release` on all four) has not been made. The trial's figures:
+Release 1.2 is declared at commit 919c591, from run r14
+(runs/r14_release_run.rst). It hands off A1 and B1, with A0 and B0 of
+release 1.1 as their bases. A fresh clone with an empty `build/` ran
+`make -j 2 signoff SIGNOFF_ARGS=--record`, which built A0 and B0 from
+release 1.1's scripts (final DEFs equal to r13's, byte for byte), made the
+change on A0's final database and gave SIGNOFF PASS for A0, B0 and A1. Its
+B1 change stage was ended by the out-of-memory killer, and a second make in
+the same build (`make b1-signoff SIGNOFF_ARGS=--record`), started once the
+first had ended, built B1 and gave SIGNOFF PASS. `signoff run --release` on
+that build then gave SIGNOFF PASS for A0 (30 passed), B0 (31), A1 (31) and
+B1 (30), with `[frozen]` passed against each base's final database and its
+base layers kept. A1's and B1's layouts are those of trial run r14t
+(runs/r14t_trial.rst), which had judged the change on copies of r13's
+databases, byte for byte. Sign-off's figures of r14:
 
-| Figure | A1 (r14t), on A0 | B1 (r14t), on B0 |
+| Figure | A1 (r14), on A0 | B1 (r14), on B0 |
 |---|---|---|
 | LLR range | -7 to +7 (A0: -8 to +7) | -7 to +7 (B0: -8 to +7) |
 | Register stage of the change | the output queue's write | the output queue's write |
@@ -40,9 +46,9 @@ SIGNOFF_ARGS=--record` that builds A0 and B0 and then A1 and B1, and
 | Static IR drop | 2.66% (16.7 mV) at 67.5 mW | 2.86% (18.0 mV) at 68.7 mW |
 | DRC, LVS | deck clean, LVS passed, no router marker | deck clean, LVS passed, no router marker |
 | Coverage, mutants | 98.7% and 98.6%, 90% and 85% | 100% and 100%, 86.7% and 85% |
-| Bench on the base's netlists | fails in 20 of 22 runs (A0) | fails in 22 of 24 runs (B0) |
+| Bench on the base's netlists | fails in 20 of 22 runs (A0; r14t and r14) | fails in 22 of 24 runs (B0; r14t and r14) |
 
-Release 1.1 is declared at commit 7310e20, from run r13
+Release 1.1 (commit 7310e20, run r13) is the base of release 1.2. It was declared from run r13
 (runs/r13_release_run.rst): a fresh clone with an empty `build/` ran one
 uninterrupted `make -j 2 signoff SIGNOFF_ARGS=--record`, in which A0 and B0
 each gave SIGNOFF PASS, and then `signoff run --release` on that build gave
@@ -103,9 +109,10 @@ loads and port registers held near the mean arrival, global and detailed
 route, a scripted ECO on the extracted route, final, GDS, the hand-off views
 and pictures, the metal revisions A1 and B1 (specification, RTL and bench
 patches, one change file on the spare cells for both, their views and
-sign-off configurations, signed off in trial run r14t), and release 1.1: A0 and B0 signed off with
-`--release` on one uninterrupted build of 7310e20 from a clean checkout
-(r13). Releases 1.0.1 (r12, 800c15d) and 1.0 (r09, 6ca1954) are superseded.
+sign-off configurations), release 1.2: A0, B0, A1 and B1 signed off with
+`--release` on one build of 919c591 from a clean checkout (r14; B1 by a
+second make in that build, see Open), and release 1.1 (r13, 7310e20), its
+base. Releases 1.0.1 (r12, 800c15d) and 1.0 (r09, 6ca1954) are superseded.
 The own checks (four-state, macro activity, scan flush on the final netlist,
 floorplan with the spare-cell pattern, clock tree, clock window) pass and
 were each seen to fail on a planted input (doc/verification.rst). B0's RTL,
@@ -118,8 +125,13 @@ r10 on A0's ECO takes the same routed repair.
 
 Open:
 
-- Release 1.2 is not declared: its release run has not been made. A1 and B1
-  were signed off only on copies of r13's databases (trial r14t).
+- Release 1.2's run was not one make. In r14 the kernel's out-of-memory
+  killer ended B1's change stage (at 48.3 GB used, its detailed route beside
+  A1's `--record` and B0's `--release` sign-off runs), so B1 was built and
+  signed off by a second make in the same build, started once the first had
+  ended, and B1's `--release` ran beside its `--record` run
+  (runs/r14_release_run.rst). The make keeps two detailed routes apart
+  (`A1_AFTER`, `B1_AFTER`) but not a route from two sign-off runs.
 - The change routed 112 nets again in each revision, but the detailed router
   also changed the wires of 17 other nets in A1 and 77 in B1, clock nets of
   both trees among them (`reports/8_final_changed_nets.txt`), so "only the
@@ -160,11 +172,11 @@ Open:
   in the databases, and why, was not traced. The second clone of 7310e20
   was built through global route only.
 - The SPEF files differ between builds in their `*DATE` line.
-- The release runs r10 to r13 were made on one machine, an Intel Xeon with
+- The release runs r10 to r14 were made on one machine, an Intel Xeon with
   AVX-512; no stage after the tree was compared with an AMD machine of the
   project's kind.
 - The hand-off views are built by make and listed with checksums in r10 to
-  r13, but no `[[rebuilt]]` entry compares them with committed copies,
+  r14, but no `[[rebuilt]]` entry compares them with committed copies,
   since the requirements keep them out of the repository.
 - The macro's Liberty is typical only, so paths at the macros, power and IR
   drop are estimates.
@@ -195,7 +207,7 @@ own, since sign-off takes the two in separate runs. Stages keep checkpoints in
 changes. `THREADS` (default 8) pins the thread count of each OpenROAD run and
 `B0_THREADS` that of B0's (default `THREADS`). They are part of every
 stage's command, so another value rebuilds from the first OpenROAD stage. The
-release runs r10 to r13 used 8 for both, and CI uses 4 so that both flows fit beside the two
+release runs r10 to r14 used 8 for both, and CI uses 4 so that both flows fit beside the two
 function runs.
 
 B0 is an ECO on the frozen A0 RTL, which stays as it is; the flow's scripts
@@ -266,7 +278,7 @@ input database and names the first step whose result differs.
 
 ## Tools
 
-- `signoff` 1.6, the project's sign-off command, installed on the machine
+- `signoff` 1.6, the project's sign-off command, installed on the machine (1.6d in run r14)
 - Yosys 0.69 with the built-in `read_slang`
 - OpenROAD 26Q2
 - Verilator 5.046, Icarus Verilog 13
