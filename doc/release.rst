@@ -17,9 +17,9 @@ passed), B0 (31), A1 (31) and B1 (30); B1's ran beside its ``--record``
 run. Nothing was pulled into the clone. A0's and B0's final DEFs equal
 release 1.1's (run r13) byte for byte, and A1's and B1's sign-off passed
 ``[frozen]`` against them with the base layers kept. A1's and B1's layouts
-are those of trial run r14t byte for byte. Later commits change documents,
-the run record and ``runs/signoff.csv`` (written by that run's
-``--record``).
+are those of trial run r14t byte for byte. Later commits change documents and
+the run record. The run's ``--record`` sign-offs wrote every row of
+``runs/signoff.csv`` with its committed value, so the file did not change.
 
 What changed from 1.1
 ---------------------
