@@ -38,6 +38,9 @@ Clocks
 The two clocks have no phase or frequency relation, and the chip's constraints
 must treat them as asynchronous. The block carries every signal between them
 through its own synchronizers. In scan shift the tester drives both at 10 ns.
+Either clock may run at a longer period than in the table, at any ratio to the
+other, as long as ``presetn`` meets its minimum in both clocks (section
+Resets), and ``pclk`` may stop between transfers while ``presetn`` is high.
 
 Port budgets
 ------------
@@ -333,14 +336,17 @@ Both resets are synchronous and active low. ``rst_n`` is timed to ``clk`` and
   stay low until ``presetn`` has been high for 3 ``pclk`` cycles, because the
   core's copy of ``presetn`` is not defined before then.
 - ``rst_n`` must be low for at least 4 ``clk`` cycles, and ``presetn`` for at
-  least 4 ``pclk`` cycles.
+  least 4 ``pclk`` cycles and at least 22 ``clk`` cycles. At the rated periods
+  the 4 ``pclk`` cycles are the longer.
 - After power-up either can be applied alone at its minimum length, and the
   two may overlap in any order.
 - ``rst_n`` drops every beat in flight and every queued LLR and returns the
   registers, the staging buffer and the row registers to their reset values,
   with ``CTRL.ENABLE`` at 0. In B0 it also clears ``LOWER0`` to ``LOWER7`` and
   both streams' copies of the table. History and coefficient rows keep their
-  contents.
+  contents. A channel engine drops a beat that it offers and that has not
+  transferred by the edge after ``rst_n`` is sampled low, and the decoder drops
+  the beat whose ``llr_valid`` falls then without a transfer.
 - ``presetn`` clears the APB half only and leaves registers and streams alone.
   No transfer completes while it is low.
 
@@ -381,7 +387,8 @@ In operation these rules apply:
   firmware writes them with ``CTRL.ENABLE`` at 0, because a codeword whose
   word 0 falls between two writes uses the table as it stood between them.
 
-After ``rst_n`` firmware:
+``rst_n`` is applied by firmware, or firmware is told of every ``rst_n``,
+since the block keeps no flag of it. After ``rst_n`` firmware:
 
 1. waits for ``ID`` to answer OKAY,
 2. writes ``BASE`` and ``RETENTION`` again, and in B0 ``LOWER0`` to
@@ -415,6 +422,10 @@ at 10 ns (100 MHz) from the tester. The stitching stage lists the chains in
   and holds the bit for half a cycle against skew between the tester clocks.
 - The memories are idle while ``scan_en`` is high. There is no test-mode pin,
   and in functional use ``scan_en`` must be held at 0.
+- In capture cycles and after ``scan_en`` falls, the flops hold shifted values
+  until the resets act and may write the memories. After a scan test both
+  resets are applied as at power-up, and history and coefficient rows are not
+  defined, so firmware runs its power-up steps.
 
 The shift SDC (``icc_shift.sdc``) sets both clocks to 10 ns, holds ``scan_en``
 at 1 by case analysis and gives every port half the period. Its one exception

@@ -175,6 +175,11 @@ the latency).
      - 0
      - 5 ns in shift
 
+The periods above are the shortest. Either clock may run at a longer period,
+at any ratio to the other, as long as ``presetn`` meets its minimum in both
+clocks (see `Resets`_), and ``pclk`` may stop between transfers while
+``presetn`` is high.
+
 Read streams
 ------------
 
@@ -182,7 +187,8 @@ A beat moves into the block at a rising ``clk`` edge at which ``rsN_valid``
 and ``rsN_ready`` are both high. The rules for each of the two streams are:
 
 - The sender raises valid without waiting for ready. Once valid is high, the
-  sender holds valid, data and tag unchanged until the transfer.
+  sender holds valid, data and tag unchanged until the transfer or ``rst_n``
+  (see `Resets`_).
 - ``rsN_ready`` is high while the stream's two-entry input buffer can take a
   beat. It may stay low for any number of cycles, and it never depends on
   ``rsN_valid`` in the same cycle.
@@ -267,9 +273,9 @@ An LLR beat moves out at a rising ``clk`` edge at which ``llr_valid`` and
 ``llr_ready`` are both high.
 
 - Once ``llr_valid`` is high, the block holds ``llr_valid``, ``llr_data`` and
-  ``llr_tag`` unchanged until the transfer. The next beat can be valid in the
-  cycle after the transfer, so with ``llr_ready`` high the port moves one beat
-  every cycle.
+  ``llr_tag`` unchanged until the transfer or ``rst_n``. The next beat can be
+  valid in the cycle after the transfer, so with ``llr_ready`` high the port
+  moves one beat every cycle.
 - ``llr_ready`` may change in any cycle, also while ``llr_valid`` is low.
 - Every accepted beat gives exactly one LLR beat, in acceptance order. Only
   ``rst_n`` drops results (see `Resets`_).
@@ -464,7 +470,7 @@ buffer. A stream's head is eligible unless one of these holds:
 - ``CTRL.ENABLE`` is 0.
 - No output credit is free. There are 16. A credit is taken when a beat is
   accepted and returned when its result moves from the output queue into the
-  output register.
+  output register, and can be taken again from the next edge.
 - A hazard blocks it (below).
 - It is a word-0 beat and a waiting coefficient access holds word-0 beats back
   for this cycle (see `Coefficient write against a row read`_).
@@ -805,8 +811,12 @@ reset may be applied alone, at its minimum length.
 Let edge a be the first ``clk`` edge at which ``rst_n`` is low, and edge b the
 first edge at which it is high again.
 
-- ``rs0_ready``, ``rs1_ready`` and ``llr_valid`` are low from edge a + 1.
-  Transfers can still complete at edges a and a + 1.
+- ``rs0_ready``, ``rs1_ready`` and ``llr_valid`` are low, and ``llr_data``
+  and ``llr_tag`` are 0, from edge a + 1. Transfers can still complete at
+  edges a and a + 1.
+- A sender drops a beat that it offers and that has not transferred by edge
+  a + 1 (its valid may fall while ready is low). The LLR receiver drops the
+  beat whose ``llr_valid`` falls at edge a + 1 without a transfer.
 - ``rs0_ready`` and ``rs1_ready`` rise at edge b + 1, so the first beat after
   the reset can transfer at edge b + 2. ``llr_valid`` stays low until the
   result of a beat accepted after the reset arrives.
@@ -823,9 +833,11 @@ first edge at which it is high again.
   ``apb_pslverr`` and no effect, or OKAY with its full effect.
 - ``rst_n`` must be low for at least 4 ``clk`` cycles.
 
-After ``rst_n`` every stream starts again at word 0. Firmware restarts every
-context that had an unfinished committing codeword, or commits or LLR beats in
-flight, when the reset came. Restarting a context means sending its codewords
+``rst_n`` is applied by firmware, or firmware is told of every ``rst_n``: the
+block keeps no flag of it, and the recovery is firmware's. After ``rst_n``
+every stream starts again at word 0. Firmware restarts every context that had
+an unfinished committing codeword, or commits or LLR beats in flight, when the
+reset came. Restarting a context means sending its codewords
 again from its first word line, the first codeword with restart. In B0
 firmware writes the ``LOWER`` table before it sets ``CTRL.ENABLE``, since a
 word-0 beat accepted before the table is written loads a zero copy for its
@@ -846,7 +858,9 @@ the first edge at which it is high again.
 - From edge b + 2 the slave takes any transfer in its access phase, also one
   that the master has held through the reset, and handles it normally.
 - Registers and streams are not affected.
-- ``presetn`` must be low for at least 4 ``pclk`` cycles.
+- ``presetn`` must be low for at least 4 ``pclk`` cycles and at least 22
+  ``clk`` cycles. At the rated periods the 4 ``pclk`` cycles, 40 ns, are the
+  longer.
 
 Both resets
 ~~~~~~~~~~~
@@ -861,4 +875,7 @@ Scan
 ``scan_en`` is held at 0 in functional use, where ``scan_in`` is ignored and
 ``scan_out`` carries nothing of use. With ``scan_en`` at 1 the memories are
 idle and the flops form eight chains from ``scan_in[k]`` to ``scan_out[k]``,
-shifted by ``clk`` and ``pclk`` at 10 ns.
+shifted by ``clk`` and ``pclk`` at 10 ns. In capture cycles and after
+``scan_en`` falls, the flops hold shifted values until the resets act and may
+write the memories. After a scan test both resets are applied as at power-up,
+and history and coefficient rows are not defined.

@@ -539,10 +539,10 @@ Clocks and resets
 
 Both resets are synchronous and active low, ``rst_n`` to ``clk`` and
 ``presetn`` to ``pclk``. Each is registered at its port and fanned out through
-one level of registered copies. The port-facing flops (``rs*_ready`` and
-``llr_valid``, or ``apb_pready``, ``apb_pslverr`` and ``apb_prdata``) take their
-reset from the port register, so they fall at the edge after the reset is
-sampled. All other flops take it from the copies.
+one level of registered copies. The port-facing flops (``rs*_ready``,
+``llr_valid``, ``llr_data`` and ``llr_tag``, or ``apb_pready``, ``apb_pslverr``
+and ``apb_prdata``) take their reset from the port register, so they fall at
+the edge after the reset is sampled. All other flops take it from the copies.
 
 ``rst_n`` alone clears every flop of the ``clk`` domain: input buffers,
 arbiter, tracker, pipeline, credits, output queue and register, row registers,
@@ -618,7 +618,12 @@ presetn minimum
 ~~~~~~~~~~~~~~~
 
 The table follows a reset of four ``pclk`` cycles, with the pin low at edges 1
-to 4.
+to 4 (edges a to a + 3 of the interface specification, so edge 5 is b). T is
+the ``clk`` period, P the ``pclk`` period and d = 943 ps the bound on every
+path between the clocks, clock-to-output and setup included (see
+`Clock-domain crossing`_). A change that crosses into ``clk`` arrives within d,
+meets a ``clk`` edge within T, takes one more edge when the first flop resolves
+late, and one edge through the second flop.
 
 .. list-table::
    :header-rows: 1
@@ -629,34 +634,61 @@ to 4.
      - ``clk`` half
    * - 1
      - port register low
-     - the ``presetn`` synchronizer, fed from the port register, is low
-       within three ``clk`` cycles. From then on ack follows the synchronized
-       request.
+     - the ``presetn`` synchronizer is low within d + 3T. From then on ack
+       follows the synchronized request, once an access already handed to
+       the registers is done.
    * - 2
      - copies low, ``apb_pready``, ``apb_pslverr`` and ``apb_prdata`` reset
      -
    * - 3
      - request toggle and pending flag cleared
-     - the cleared request passes the two synchronizer flops and ack follows
-       it, at most four ``clk`` edges (3.8 ns), before edge 4
+     - the cleared request reaches the follower and ack follows it within
+       d + 4T
    * - 5
      - port register high
      - the ``presetn`` synchronizer stays low two or three ``clk`` cycles
        longer
    * - 6
-     - copies high. The ack synchronizer has held 0 since edge 5.
+     - copies high. The ack synchronizer has held the cleared acknowledge
+       since edge 5.
      -
    * - 7
-     - the APB half takes transfers again
+     - the APB half takes transfers again and toggles the request of the
+       first
      -
 
-Three edges clear the request (port register, copy, request flop). In the
-fourth cycle the cleared request crosses the two ``clk`` flops and the follower
-copies it into the acknowledge, which takes at most four ``clk`` edges, 3.8 ns,
-inside the 10-ns cycle. So the pin must stay low for four cycles. The
-``presetn`` synchronizer falls within about 2.8 ns of edge 1, long before the
-request clears at edge 3, so the core answers that change as dropped instead of
-carrying out a stale access.
+Three edges clear the request (port register, copy, request flop), and the
+fourth cycle lets the cleared request cross. Two conditions on the clocks make
+four cycles enough:
+
+1. The cleared request. ack follows it at most d + 4T after edge 3 and must
+   cross (d) into the APB half's synchronizer before edge 5, so that the
+   capture at edge 7 finds the synchronized acknowledge equal to the request:
+   4T + 2d <= 2P. At the rated periods, 5.7 ns <= 20 ns.
+2. A ``COEF_CMD`` access handed to the registers just before the
+   synchronized ``presetn`` fell, at most d + 3T after edge 1. It completes,
+   and the follower copies the request into ack only then, up to 19 ``clk``
+   cycles later: 16 cycles of waiting, two until the hold-back frees the
+   memory slot, and one more for a row read into the staging buffer. So ack
+   settles at most d + 22T after edge 1. That must come before the request of
+   the first transfer after the reset reaches the follower, which is toggled
+   at edge 7 and passes two synchronizer edges, at least 6P + T after edge 1.
+   Otherwise that transfer is answered with the old access's answer and never
+   made: 21T + d <= 6P. At the rated periods, 20.7 ns <= 60 ns.
+
+Under the first condition the ``presetn`` synchronizer is low before the
+cleared request reaches the follower (d + 3T <= 2P + T) and stays low until
+ack has followed it, so the follower never takes the cleared request for a
+new one and never makes a stale access.
+
+For a pin low at K edges the conditions read 4T + 2d <= (K - 2)P and
+21T + d <= (K + 2)P. Both hold when the pin is low for at least 4 ``pclk``
+cycles and at least 22 ``clk`` cycles, since KP >= 22T and d <= T (T is at
+least 943 ps) give (K + 2)P > 22T >= 21T + d and (K - 2)P >= KP / 2 >= 11T >=
+4T + 2d. That is the minimum in the interface specification. At the rated
+periods 4 ``pclk`` cycles are 40 ns and 22 ``clk`` cycles 20.7 ns, so the
+``pclk`` cycles govern. At K = 4 the two conditions hold directly while P is
+at least 4T, so the rule is simple rather than tight.
 
 Recovery after rst_n
 ~~~~~~~~~~~~~~~~~~~~
@@ -736,9 +768,11 @@ its acknowledge:
   ``COEF_CMD``) and then toggles the acknowledge with OKAY or error and the
   read data.
 
-An access that is already under way when the synchronized ``presetn`` falls
-completes, but its answer is not given, since the request has been answered
-as dropped. Its write has its full effect.
+An access already handed to the registers when the synchronized ``presetn``
+falls (a ``COEF_CMD`` access waiting for its memory slot) completes with its
+full effect, and the follower copies the request into the acknowledge only
+then. The APB half has cleared its pending flag, so that answer meets no
+transfer as long as the reset meets its minimum (see `presetn minimum`_).
 
 The acknowledge, response bit and read data change only when they answer a
 request that is still unanswered, and they hold until the next one. ``rst_n``
